@@ -15,7 +15,20 @@ module clock_divider (
     end
   end
 
-  // test_mode is static, so this select never glitches in use
-  assign divided_clk = test_mode ? ~clk : count[1];
+  logic clk_n;
+
+  // Kit cells with fixed names, because the constraints create res_clk on the mux output.
+  // test_mode is static, so the select never glitches in use.
+  sg13g2_inv_2 u_clk_inv (
+    .A (clk),
+    .Y (clk_n)
+  );
+
+  sg13g2_mux2_2 u_clk_mux (
+    .A0 (count[1]),
+    .A1 (clk_n),
+    .S  (test_mode),
+    .X  (divided_clk)
+  );
 
 endmodule

@@ -39,3 +39,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# board load on the output pads
+[[timing.macro_pin]]
+name = ["u_pad_res_data_*/pad", "u_pad_res_frame/pad", "u_pad_res_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "The 10 pF board load is above the 16 mA output pad's own Liberty limits (2.1 pF and 1.2 ns at the slow corner); its delay tables reach 15 pF and the port budgets use the delay at 10 pF."
