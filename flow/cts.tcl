@@ -1,0 +1,31 @@
+# Clock tree and repair
+
+source flow/setup.tcl
+source flow/report.tcl
+load_stage $::env(BUILD_DIR)/3_place.odb
+estimate_parasitics -placement
+
+# clock tree
+# Liberty allows a fanout of 8, so sink clusters take at most eight registers. The skew is
+# bounded, since the tree builder otherwise spends it on data paths.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3 \
+    -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+detailed_placement
+
+# Port budgets follow the tree: the constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# repair
+# The SRAMs' data and address pins need about 1.05 ns of hold at the slow corner, so hold is
+# repaired with 0.1 ns in hand.
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_stage 4_cts
+save_stage 4_cts

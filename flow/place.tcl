@@ -1,0 +1,34 @@
+# Placement with the scan chains
+
+source flow/setup.tcl
+source flow/report.tcl
+load_stage $::env(BUILD_DIR)/2_floorplan.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# first global placement
+# Cells fill no more than 60% of any bin, which leaves the logic about 40% of free space around
+# it after repair, while the whole core stays at 52% with the macros.
+global_placement -density 0.60
+
+source flow/scan_stitch.tcl
+
+# timing-driven placement with the chains in
+global_placement -density 0.60 -incremental -timing_driven
+
+# repair and legal placement
+estimate_parasitics -placement
+repair_design
+
+# The falling-edge result registers hang on one inverter behind the res_clk mux. An inverter for
+# each register, as the tree builder would make anyway, keeps their clock edges sharp before the
+# tree and so keeps the placed timing of the result port true.
+repair_clock_inverters
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_stage 3_place
+save_stage 3_place

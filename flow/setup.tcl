@@ -1,0 +1,67 @@
+# Views, corners and wire models shared by every stage
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macro_names {
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+# physical views
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+foreach macro $macro_names { read_lef $kit/sg13g2_sram/lef/$macro.lef }
+
+# timing views, slow and fast
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach macro $macro_names {
+    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# cells that no step may add
+# The platform bars these for routing and rule reasons, pads are never buffers, and scan flops
+# come only from the scan swap.
+set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# the stages' common procedures
+# Behind the clock tree the constraints are read with clock_tree_built set, so that port budgets
+# count from the registers' mean clock arrival.
+proc load_stage {database {tree_built 0}} {
+    set ::clock_tree_built $tree_built
+    read_db $database
+    read_sdc $::env(SDC_FILE)
+    source $::platform/setRC.tcl
+    set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+}
+
+# The pad of a signal is the pad cell on its port's net.
+proc signal_pad {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} { error "no port $port" }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} { return [$iterm getInst] }
+    }
+    error "no pad cell on port $port"
+}
+
+proc save_stage {name} {
+    write_db $::env(BUILD_DIR)/$name.odb
+    write_def $::env(BUILD_DIR)/$name.def
+
+    # The netlist leaves out bond pads, corners and fillers, which carry no logic.
+    set physical {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(bondpad|sg13g2_Corner|sg13g2_Filler|sg13g2_fill_)} $master]} { lappend physical $master }
+    }
+    write_verilog -remove_cells [lsort -unique $physical] $::env(BUILD_DIR)/$name.v
+}
