@@ -1,0 +1,22 @@
+# Tool commands of the flow, included by the top Makefile
+
+# synthesis
+SYNTH_EXE ?= gatesyn
+SYNTH_THREADS ?= 4
+SYNTH = $(SYNTH_EXE) tools/synth.tcl
+
+# place and route, taking OpenROAD's commands
+OPENROAD_EXE ?= laypnr
+LAYOUT_THREADS ?= 8
+LAYOUT = $(OPENROAD_EXE) -threads $(LAYOUT_THREADS) -no_init -exit
+
+# pictures, drawn by OpenROAD itself from a stage's DEF
+PICTURE_EXE ?= openroad
+PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -exit
+
+# simulation
+SIM_EXE ?= poppy
+SIM = $(SIM_EXE) sim
+
+# equivalence of a layout netlist with the RTL: tools/equiv.sh BUILD_DIR STAGE
+EQUIV = tools/equiv.sh
