@@ -338,10 +338,10 @@ class Engine:
         self.expected = (channel + 1) % 64
         self.recent = ([None] + recent)[:self.collision_window]
         enabled = (self.settings.channel_enable >> channel) & 1
-        if channel != expected or (enabled and channel in recent):
-            self.rejects += 1
-            return None
         if not enabled:
+            return None
+        if channel != expected or channel in recent:
+            self.rejects += 1
             return None
         self.recent[0] = channel
         if self.fresh[channel]:

@@ -71,7 +71,8 @@ module update_sequencer
     end
   end
 
-  assign reject       = offer_valid & (mismatch | (enabled & collision));
+  // A disabled channel's sample is consumed without an update, so only an enabled one counts as lost.
+  assign reject       = offer_valid & enabled & (mismatch | collision);
   assign offer_accept = offer_valid & ~mismatch & ~collision & enabled & prefetch_valid;
   assign next_channel = offer_valid ? offer_channel + 6'd1 : prefetch_channel;
 

@@ -32,6 +32,8 @@ def write_hex(path, words, digits):
 def build(num_mult, out):
     binary = os.path.join(out, "obj", "Vengine_tb")
     sources = [os.path.join(ROOT, "rtl", f) for f in RTL]
+    cells = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
+    sources += [os.path.join(cells, "sg13g2_udp.v"), os.path.join(cells, "sg13g2_stdcell.v")]
     sources += [os.path.join(HERE, "tb_memory.sv"), os.path.join(HERE, "clock_gate_model.sv"),
                 os.path.join(HERE, "engine_tb.sv")]
     command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "engine_tb",
