@@ -1,0 +1,920 @@
+==========================
+Prescott-SFM specification
+==========================
+
+Prescott-SFM is a complete die in IHP SG13G2 that tracks 64 sine-modulated
+laser interferometer heads. A converter bank samples the heads in turn and
+sends one 16-bit sample every 8 core cycles. For each sample the chip runs one
+extended Kalman filter step on that head's state and returns the unwrapped
+displacement 96 core cycles later at most. The core clock is 115 MHz, so the
+chip makes 14.375 M updates/s, or 224.6 kS/s per head.
+
+The pins, registers and pin timing are given in the Prescott-SFM interface,
+which is the reference for verification. This page is the plan behind it.
+
+
+Signal model
+============
+
+After the channel offset is removed, a sample is modelled as
+
+.. math::
+
+   z = A \cos(\varphi + C \sin\theta)
+
+where φ is the optical phase, C the modulation depth, A the amplitude and θ
+the modulation phase at the sample time. The Bessel expansion of the
+modulation term gives
+
+.. math::
+
+   h &= A\,(u \cos\varphi - v \sin\varphi) \\
+   u &= J_0 + 2 J_2 \cos 2\theta + 2 J_4 \cos 4\theta \\
+   v &= 2 (J_1 \sin\theta + J_3 \sin 3\theta)
+
+with each J\ :sub:`n` taken at depth C. Each channel carries the state
+x = (φ, C, A) and its symmetric 3×3 covariance P. The process model is a
+random walk with Q = diag(q\ :sub:`φ`, q\ :sub:`C`, q\ :sub:`A`), and the
+measurement noise is R. All four values and the channel offset are set per
+channel.
+
+One update is:
+
+.. math::
+
+   P^- &= P + Q \\
+   H &= \left(-A\,(u \sin\varphi + v \cos\varphi),\;
+              A\,(u' \cos\varphi - v' \sin\varphi),\;
+              u \cos\varphi - v \sin\varphi\right) \\
+   S &= H P^- H^T + R \\
+   K &= P^- H^T / S \\
+   x &\leftarrow x + K\,(z - h) \\
+   P &\leftarrow P^- - K\,(P^- H^T)^T
+
+Here u′ and v′ are u and v with each J\ :sub:`n` replaced by its depth
+derivative, J\ :sub:`n`\ ′ = (J\ :sub:`n-1` − J\ :sub:`n+1`)/2 and
+J\ :sub:`0`\ ′ = −J\ :sub:`1`. J\ :sub:`5` is stored only for
+J\ :sub:`4`\ ′. The factors of 2 and 1/2 are shifts. The chip keeps φ in
+turns rather than radians, so the first term of H carries a factor 2π, which
+is formed as 2πA by shifts and adds.
+
+The tables supply everything else. The Bessel tables give J\ :sub:`0` to
+J\ :sub:`5` at 512 depths, and the harmonic table gives sin θ, cos 2θ,
+sin 3θ and cos 4θ at 256 phases. The sin θ column also gives sin φ and cos φ
+when it is read at φ and at φ plus a quarter turn, so one update reads the
+harmonic table three times.
+
+Products per update
+-------------------
+
+All multiplies go to the shared multiplier array, 45 per update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Step
+     - Products
+     - Terms
+   * - J or J′ with a harmonic
+     - 8
+     - Four for u and v, four for u′ and v′
+   * - With cos φ or sin φ
+     - 6
+     - u cos φ, v sin φ, u sin φ, v cos φ, u′ cos φ, v′ sin φ
+   * - With A
+     - 3
+     - h, ∂h/∂φ, ∂h/∂C
+   * - P·Hᵀ
+     - 9
+     - Full 3×3 by 3
+   * - S
+     - 3
+     - H·(P·Hᵀ)
+   * - 1/S
+     - 4
+     - Two Newton steps from a seed
+   * - K
+     - 3
+     - P·Hᵀ · (1/S)
+   * - State
+     - 3
+     - K · (z − h)
+   * - Covariance
+     - 6
+     - The six distinct terms of K·(P·Hᵀ)ᵀ
+
+With NUM_MULT multipliers and an update interval II, the array offers
+NUM_MULT × II = 48 issue slots per update, so 45 products fit with three to
+spare. Only NUM_MULT = 6 (II = 8) and NUM_MULT = 8 (II = 6) can take a sample
+every 8 cycles. NUM_MULT = 4 gives II = 12, which cannot keep up with the
+sample bus.
+
+Guards
+------
+
+A channel with zero noise settings, or one just after BIST, must not break the
+filter. S is clamped to a positive minimum before the reciprocal. When a gain
+component would overflow, all three are shifted right by the same amount, so K
+stays parallel to P·Hᵀ and P stays a valid covariance. Each diagonal term of P
+is held at a positive minimum after the update to absorb rounding.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 12 45 13 13
+
+   * - Unit
+     - Instance
+     - Job
+     - Cells, plan
+     - Cells, synthesis
+   * - ``sample_port``
+     - ``u_sample``
+     - Eight-entry asynchronous FIFO whose entries are the port registers,
+       channel tag, offset binary to signed, drop rule, table-load path
+     - 1,200
+     - 1,907
+   * - ``model_unit``
+     - ``u_model``
+     - θ accumulator, table addressing, offset removal, h and H from
+       products issued to the array
+     - 3,500
+     - 3,894
+   * - ``multiplier_array``
+     - ``u_array``
+     - NUM_MULT pipelined 24×18 multipliers, operand select, reciprocal,
+       update sequencer, in-flight contexts
+     - 17,000
+     - 18,874
+   * - ``state_unit``
+     - ``u_state``
+     - State and covariance of every update in flight, write-back, unwrap,
+       record queue, ``res_clk`` divider, result port registers
+     - 2,500
+     - 7,606
+   * - ``control_unit``
+     - ``u_ctrl``
+     - SPI slave, register file, interrupt, BIST controller
+     - 3,000
+     - 2,062
+   * - SRAM wrappers
+     - ``u_cov0`` to ``u_harm``
+     - Macro, pin and read registers, three clock gates, BIST collar
+     - 1,500
+     - 3,631
+   * - Total
+     -
+     -
+     - 28,700
+     - 37,974
+
+The synthesis column comes from synthesizing each unit alone at the slow
+corner with the 8.695 ns clock, at NUM_MULT = 6, before scan and hold
+buffers. The first synthesis of the whole chip gives 37,846 cells (8,356
+registers, 116 clock gates) at NUM_MULT = 6 and 43,567 cells at NUM_MULT = 8.
+We keep NUM_MULT = 6, the one nearer the planned 31,000. The count is still
+22% above the plan, and the plan is corrected to it rather than the design
+being cut. Most of the difference sits in ``u_state``, which carries
+the prefetched state and covariance of every update in flight until its
+write-back (about 2,400 registers at eight stages) that the plan did not
+count.
+
+
+Number formats
+==============
+
+Every product is a 24×18 signed multiply with a 42-bit result. The reference
+model in Python does the same integer arithmetic, shift for shift, and is the
+definition of the formats below. The formats seen at the pins are listed in
+the Prescott-SFM interface (section Number formats).
+
+.. list-table:: Channel state
+   :header-rows: 1
+   :widths: 18 14 18 50
+
+   * - Quantity
+     - Memory
+     - Width
+     - Unit
+   * - Phase φ
+     - ``u_st0``
+     - 46 bits signed
+     - 2\ :sup:`-32` turn, so 14 bits of whole turns
+   * - Depth C
+     - ``u_st1``
+     - 32 bits signed
+     - 2\ :sup:`-29` rad
+   * - Amplitude A
+     - ``u_st1``
+     - 32 bits signed
+     - 2\ :sup:`-30` of full scale (2\ :sup:`15` sample LSB)
+   * - P00, P01
+     - ``u_cov0``
+     - 32 bits each
+     - λ\ :sub:`i` λ\ :sub:`j`, given below
+   * - P02, P11
+     - ``u_cov1``
+     - 32 bits each
+     -
+   * - P12, P22
+     - ``u_cov2``
+     - 32 bits each
+     -
+
+The displacement in the record is the phase shifted right by 20 bits and
+wrapped to 26 bits. A flag per channel, held in registers, marks a channel
+whose next update starts from the INIT registers. It is set while the channel
+is disabled.
+
+Inside the update the main intermediate values are these (FS is full scale,
+2\ :sup:`15` sample LSB):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Value
+     - Bits
+     - Unit and rule
+   * - Table values, J and harmonics
+     - 16 s
+     - 2\ :sup:`-15`
+   * - Depth slopes J′
+     - 17 s
+     - 2\ :sup:`-16`, exact from the table row
+   * - u, v and their slopes
+     - 24 s
+     - 2\ :sup:`-21`
+   * - h/A and the two Jacobian factors
+     - 18 s
+     - 2\ :sup:`-16`, saturated
+   * - Innovation z − h
+     - 18 s
+     - 2\ :sup:`-16` FS, saturated
+   * - H\ :sub:`φ`, H\ :sub:`C`
+     - 18 s
+     - 2\ :sup:`-12` FS per turn, 2\ :sup:`-16` FS per rad
+   * - P operands
+     - 24 s
+     - P shifted right by 8
+   * - P·Hᵀ
+     - 24 s
+     - Sum of three products shifted right by 16, saturated
+   * - S
+     - 36 u
+     - 2\ :sup:`-40` FS², clamped to 2\ :sup:`8` to 2\ :sup:`35` − 1
+   * - Reciprocal
+     - 18 s
+     - 32-entry seed on the five bits below the leading one of a 23-bit
+       mantissa, then two Newton steps
+   * - Gains
+     - 18 s
+     - One right shift common to all three, the smallest that fits them
+   * - Covariance diagonal
+     - 32 s
+     - Held at 1,024 or more after each update
+
+The covariance is stored in the product of the state units, with
+λ\ :sub:`φ` = 2\ :sup:`-24` turn, λ\ :sub:`C` = 2\ :sup:`-20` rad and
+λ\ :sub:`A` = 2\ :sup:`-20` FS, so P\ :sub:`ij` counts
+λ\ :sub:`i` λ\ :sub:`j`. Right shifts are arithmetic.
+
+A q or R code is a 7-bit mantissa and a 5-bit exponent (held at 24), which
+covers the range that a 12-bit linear field could not.
+
+
+Schedule and latency
+====================
+
+The update sequencer in ``u_array`` runs a static modulo schedule. An update
+starts every II cycles on a fixed slot grid, and several updates are in
+flight at once. The grid never moves, because the schedule is free of
+collisions only on that grid, so a slot with no sample carries a bubble.
+
+The products are issued in groups, where all products of one sum leave the
+array in the same cycle. A product takes four cycles from issue to a
+registered result. The groups are placed on the reservation table of NUM_MULT
+multipliers by II cycles, earliest first, and the sequencer asserts that no
+multiplier is issued twice in one cycle. The schedule and its SystemVerilog
+package are generated by the schedule script of the reference model.
+
+State, covariance, noise word and both Bessel rows of the next expected
+channel are read before its sample arrives, because the channel order is
+fixed. Everything that depends on θ or on the sample starts when the sample
+is offered.
+
+.. list-table:: Schedule at NUM_MULT = 6, II = 8 (cycle 0 is the slot strobe)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Issue
+     - Ready
+     - Products
+   * - Prefetch: state, covariance and noise read
+     - −6
+     - −3, −2
+     -
+   * - Prefetch: Bessel rows and sin φ read, then cos φ
+     - −2, 0
+     - 1, 3
+     -
+   * - Sample offered, harmonic row read
+     - 1
+     - 4
+     -
+   * - J and J′ with harmonics
+     - 4, 5
+     - 8, 9
+     - 8
+   * - Rotation by φ
+     - 8, 9
+     - 12, 13
+     - 6
+   * - Times A: h, ∂h/∂φ, ∂h/∂C
+     - 13
+     - 17
+     - 3
+   * - P·Hᵀ
+     - 18, 19
+     - 22, 23
+     - 9
+   * - S, then normalize and seed
+     - 23
+     - 29
+     - 3
+   * - Two Newton steps
+     - 29 to 43
+     - 47
+     - 4
+   * - Gain, with the common shift
+     - 47
+     - 52
+     - 3
+   * - State and covariance update
+     - 54 to 56
+     - 58 to 60
+     - 9
+   * - Record ready, state written
+     - 59
+     -
+     -
+   * - Covariance and depth written
+     - 59 to 61
+     -
+     -
+
+.. list-table:: Latency budget at NUM_MULT = 6
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Step
+     - Core cycles
+   * - Capture to visible in the core (Gray pointer synchronizer and read)
+     - 5
+   * - Wait for the slot, with synchronizer jitter
+     - 8
+   * - Offer to the ``res_clk`` edge that launches word 0
+     - 62
+   * - Total, against 96
+     - 75
+   * - With one more sample waiting
+     - 83
+
+The slot grid and the record grid share one 24-cycle counter, and the slot
+grid takes the offset in it that makes a finished record wait least for its
+``res_clk`` edge. At NUM_MULT = 6 the offset is 1 and a record never waits.
+Word 0 is staged in grid phase 5 (mod 8) and loaded by the falling ``res_clk``
+edge at the end of phase 7, and word 1 is staged in phase 1 and loaded at the
+end of phase 3. At NUM_MULT = 8 (II = 6) the same script gives 62 to 68 cycles
+from offer to word 0, 79 in all and 85 with one more waiting sample.
+NUM_MULT = 4 would give 85 and 97, besides not keeping up with the sample
+bus. These totals are the schedule's. The engine's unit bench measured 62
+cycles from offer to word 0 at NUM_MULT = 6, and the chip bench reports the
+worst case of each run as ``FIGURE latency_cycles``.
+
+A channel's last write-back (cycle 61) must come before the prefetch read of
+its next update. The collision window is therefore 8 slots at II = 8, and a
+sample of a channel that had an update start in the last 8 slots is
+rejected. In normal operation the same channel comes back after 64 slots.
+
+Slot grid and sample flow
+-------------------------
+
+At each slot the sample port first drops the oldest waiting samples while
+more than two wait, and then offers the oldest one in the next cycle. The
+engine checks the offered channel against the one it prefetched. For an
+enabled channel, a mismatch or a channel inside the collision window rejects
+the sample with no memory write. After any offer the engine prefetches the
+channel after the offered one. Drops and rejects are counted together.
+
+A disabled channel's sample is consumed with no update, no memory access and
+no record, and it is never counted as a reject. This matters after a table
+load, which stops the offers while the converter's channel count runs on, so
+the first offer afterwards rarely matches the prefetched channel. With all
+channels disabled it only moves the engine on. Records wait in a four-entry queue for their place on the result
+bus, which they always find at NUM_MULT = 6.
+
+
+Memories
+========
+
+Each SRAM is a single-port IHP macro behind its own wrapper. Reads are
+registered at both ends, and read data appears three cycles after the
+request. The engine port has priority, and the host port (table load and SPI)
+is served in any cycle without an engine request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 34 18
+
+   * - Instance
+     - Macro
+     - Word
+     - Per update
+   * - ``u_cov0`` to ``u_cov2``
+     - 64×64
+     - Two of the six covariance terms
+     - 1 read, 1 write
+   * - ``u_st0``
+     - 64×64
+     - φ with its whole turns
+     - 1 read, 1 write
+   * - ``u_st1``
+     - 64×64
+     - C and A
+     - 1 read, 1 write
+   * - ``u_noise``
+     - 64×64
+     - Offset, R, q\ :sub:`φ`, q\ :sub:`C`, q\ :sub:`A`
+     - 1 read
+   * - ``u_bes64``
+     - 512×64
+     - J\ :sub:`0` to J\ :sub:`3` at one depth
+     - 1 read
+   * - ``u_bes32``
+     - 512×32
+     - J\ :sub:`4`, J\ :sub:`5` at one depth
+     - 1 read
+   * - ``u_harm``
+     - 256×64
+     - sin θ, cos 2θ, sin 3θ, cos 4θ at one phase
+     - 3 reads
+
+The macros are ``RM_IHPSG13_1P_<words>x<bits>_c2_bm_bist``. A_MEN is asserted
+only in access cycles, and an update access also needs its channel enabled, so
+a disabled channel stops every memory. Table-load, SPI and BIST accesses
+assert A_MEN and open the wrapper's clock gates on their own. A_DLY is tied
+high and writes set all mask bits. A_MEN is also forced low in test
+mode, so that scan shift can neither write nor read a macro. The macros are
+covered by BIST, not by scan.
+
+Each wrapper has three clock gates: one for the pin registers (a request is
+taken), one for the macro clock (an access was registered) and one for the
+read register (a read was issued in the previous cycle). A single gate cannot
+clock both the macro and the read register without reloading the read
+register from stale macro output. No request is taken in the first cycle
+after the wrapper leaves reset.
+
+The 512-word macros give read data 6.4 ns after the clock at the slow corner,
+which is why their output goes straight into the wrapper register. Their
+inputs need about 1.05 ns of hold at the slow corner, so register-driven
+inputs get hold buffers.
+
+Each wrapper holds a BIST collar beside its macro that makes the pattern and
+compares the read data. Only an address, an operation code and a fail flag
+run to the controller in ``u_ctrl``.
+
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Clock
+     - Source
+     - Registers
+   * - ``core_clk``
+     - Pad, 115 MHz
+     - Everything not listed below
+   * - ``smp_clk``
+     - Pad, 14.375 MHz
+     - FIFO entries, Gray write pointer, channel counter
+   * - ``spi_sclk``
+     - Pad, up to 20 MHz
+     - SPI shift register, bit counter, hold registers, request toggles
+   * - ``res_clk``
+     - Divider, ``core_clk`` / 4
+     - Result output registers, falling edge
+
+The divider is a 2-bit counter on ``core_clk`` with ``res_clk`` taken from
+its upper bit. The same counter sets the record grid. The result registers
+load on the falling edge of ``res_clk``, which gives 17.4 ns of data valid
+time before the receiver's rising edge against the 14 ns that the interface
+asks for. The port is timed on its own clock, and ``core_clk`` to ``res_clk``
+are ordinary paths between related clocks with no exception.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Path
+     - Method
+   * - ``smp_clk`` to ``core_clk``
+     - Gray write pointer through two-flop synchronizers. FIFO entries are
+       read only after the pointer shows them
+   * - ``core_clk`` to ``smp_clk``
+     - Gray read pointer and the core-ready flag through two-flop
+       synchronizers
+   * - ``spi_sclk`` to ``core_clk``
+     - Request toggle and ``spi_cs_n`` through two-flop synchronizers.
+       Address and data held stable while the request is pending
+   * - ``core_clk`` to ``spi_sclk``
+     - Acknowledge toggle through a two-flop synchronizer, read data held
+       stable
+   * - ``mod_sync``
+     - Two-flop synchronizer and edge detect
+
+The modulation phase of a sample is taken in the core in the cycle in which
+the synchronized write pointer first shows the sample. That point lies a
+fixed three to four cycles after capture. Taking θ at the slot instead would
+move it by up to 7 cycles from one power-up to the next, depending on the
+slot grid's phase against ``smp_clk``.
+
+Read frames carry three turnaround bits. Two ``spi_sclk`` edges bring the
+acknowledge back, and the third launches D15 on a rising edge. ``spi_miso``
+is launched on the rising edge because the 16 mA output pad alone takes about
+4.3 ns into 10 pF at the slow corner, and a falling-edge launch would leave
+5 ns for the whole path.
+
+Synchronizers, clock gates, the clock divider and the reset synchronizers sit
+behind wrapper modules.
+
+
+Resets
+======
+
+``rst_n`` asserts asynchronously everywhere. Its release passes a two-flop
+reset synchronizer in the ``core_clk`` and ``smp_clk`` domains. The result
+registers are reset with the core, on their own falling-edge clock.
+
+Every control flop is reset asynchronously, and data registers without a
+reset (FIFO entries, θ snapshots, memory pin and read registers, pipeline
+values) are never used before a control flop marks them valid. No pipeline or
+handshake therefore needs a clock edge while ``rst_n`` is low. The minimum low
+time of 200 ns is a margin over the flops' own reset pulse width (under 5 ns
+at the slow corner). It spans two ``smp_clk`` periods and 23 core cycles, so a
+reset at that length, taken at any point of a transfer between clocks, still
+meets both clocks, and it is the length at which the bench tests the
+resets.
+
+``spi_sclk`` runs only during a frame, so a reset synchronizer on it would end
+the reset only at the second edge of the next frame. Instead the SPI frame
+logic is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high, and
+every frame starts from reset when ``spi_cs_n`` falls. The time from
+``spi_cs_n`` falling to the first ``spi_sclk`` edge is timed as a recovery
+check. The request toggles and hold registers are reset by ``rst_n`` alone.
+
+If ``rst_n`` rises during a frame, the frame logic leaves reset in the
+middle of it and would take an address bit as the read/write bit. To avoid a
+false write, the core keeps a synchronized copy of ``spi_cs_n`` that resets
+low and ignores SPI requests until that copy has been high once after reset.
+
+The sample port's write side stays closed, with the channel counter waiting
+for a frame, until a core-ready flag has crossed into the ``smp_clk`` domain.
+No port accepts a transfer while the logic behind it is in reset. The pin
+behaviour in reset and the first accepted access are listed in the
+Prescott-SFM interface (section Reset).
+
+In test mode all resets come straight from ``rst_n``, past the
+synchronizers, through a multiplexer inside each reset synchronizer wrapper.
+
+
+Power
+=====
+
+The targets are idle standard-cell power (all channels off, SPI active) at
+most 15% of full load, and quarter-load core power (16 channels, cells and
+SRAMs) at most 40% of full load. With no channel enabled, almost nothing but
+the clock tree toggles, so the clock is gated in three levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Gate
+     - Enable
+   * - Unit
+     - One per unit, near the root
+     - Any channel enabled or any update in flight
+   * - Stage
+     - One per register group of an in-flight value, and one per multiplier
+     - Load cycle of the value while its update is valid (clear for a
+       disabled channel), or an issue to the multiplier
+   * - SRAM
+     - Three per wrapper
+     - Cycles that take a request, clock the macro or load the read data
+
+Each SRAM also drops A_MEN for a disabled channel, and the result lines do
+not toggle when no record is sent. Only the grid and slot counters, the θ
+accumulator, the prefetch registers, the result staging and the clock divider
+run ungated in the engine. Clock gates are ``sg13g2_slgcp_1`` with
+their scan enable on ``scan_en``. The extra gating depth adds insertion delay
+to the loop's registers, and its skew is checked against the setup margin
+after clock tree synthesis.
+
+The planning estimates are about 72 mW (60 mA) at full load, idle near 7% and
+quarter load near 30% of full load. These are estimates until the power runs
+on the routed netlist give figures from the full-load, quarter-load and idle
+bench runs.
+
+Static IR drop
+--------------
+
+The limit is 2% per rail at 1.25 times full-load power. Drop is linear in
+current, so the limit at the full-load workload is 2% / 1.25 = 1.6% of 1.2 V,
+or 19.2 mV. The IR limit is shared between the levels of a hierarchy because
+their drops add. This chip is one flat level, so the whole 1.6% belongs to
+``sfm_chip``. The grid is fed only at the twelve core supply pads. The grid
+and its estimate are described under `Power grid`_.
+
+
+Floorplan
+=========
+
+The core outline follows from the synthesized area. Core area is standard-cell
+area plus SRAM area, over 0.52, and the core is 1.3 times taller than wide:
+
+.. math::
+
+   W = \sqrt{(A_{cells} + A_{SRAM}) / (0.52 \times 1.3)}, \qquad H = 1.3\,W
+
+The nine macros take 0.626 mm² (six 64×64 at 784.48 × 64.36 µm, 512×64 at
+784.48 × 191.34 µm, 512×32 at 416.64 × 191.34 µm, 256×64 at 784.48 ×
+118.78 µm). The cell area counts each register as a scan flop, because scan
+is inserted after synthesis (``sg13g2_sdfrbpq_1`` is 14.52 µm² larger than
+``sg13g2_dfrbpq_1``). W is snapped to the 0.48 µm site and H to the 3.78 µm
+row.
+
+The first synthesis at NUM_MULT = 6 gives 686,939 µm² of cells, or 808,375 µm²
+with its 8,356 registers as scan flops. The core area is then
+(808,375 + 625,938) / 0.52 = 2.758 mm², and the core is 1,456.80 × 1,893.78 µm
+after snapping (aspect 1.300, utilization 0.517 on the scan netlist). This is
+wider than the architecture's estimate of 1,270 to 1,330 µm, because the cell
+count is 37,846 and not 31,000. The outline is fixed at RTL freeze.
+
+Macros
+------
+
+The macros have all signal pins on one long edge, on Metal2, and block Metal1
+to Metal4. Only Metal5 crosses them, horizontally. They are stacked flush with
+the west edge in two groups, with the pin edges of each facing pair towards a
+shared wrapper band of about 100 µm that holds the collars and the address
+and data registers.
+
+* Filter memories in the north-west, top to bottom: ``u_cov0`` (pins down),
+  band, ``u_cov1`` (pins up) back to back with ``u_cov2`` (pins down), band,
+  ``u_noise`` (pins up) back to back with ``u_st0`` (pins down), band,
+  ``u_st1`` (pins up). The stack is 6 × 64.36 + 3 × 100 = 686 µm tall.
+* Tables along the south edge: ``u_bes64`` and ``u_bes32`` side by side with
+  pins up, a band, and ``u_harm`` (pins down) above ``u_bes64``. The group is
+  191.34 + 100 + 118.78 = 410 µm tall and 784.48 + 416.64 = 1,201 µm wide.
+  At least 50 µm must stay free at the south-east corner for the south pads'
+  signals and ``core_clk``. Beside ``u_bes32`` there are 255 µm.
+
+The main band between the two groups is H − 686.2 − 410.1 = 797.5 µm tall. It holds ``u_sample`` at its west end near the sample pads,
+``u_model`` above the table band, ``u_array`` in the middle and ``u_state``
+with the result port at its east end near the result pads. The east column
+beside the filter stack is W − 784.48 = 672 µm wide, and all wrapper
+bands open into it. ``u_ctrl`` sits in it above ``u_bes32``, near the SPI
+pads.
+
+The trim fuse keep-out is a hard placement and routing blockage in the core's
+north-east corner, W/6 by H/6 (242.8 × 315.6 µm), at the top of the east
+column.
+
+Die and pad ring
+----------------
+
+From the die edge inwards there are 70 µm of seal ring and spacing, 70 µm bond
+pads, the 180 µm deep pad cells, and then a gap of at least 60 µm for the core
+ring and the pad wiring. The pads are 80 µm wide and sit at a pitch of at
+least 81 µm, because an I/O filler of at least 1 µm goes between neighbouring pads.
+The west and east sides hold 22 pads, which take 22 × 81 = 1,782 µm between
+the corner cells. The die is
+
+.. math::
+
+   W_{die} = W + 2\,(g + 180 + 140), \qquad H_{die} = H + 2\,(g + 180 + 140)
+
+with the gap g of at least 60 µm. The long sides need H\ :sub:`die` of at
+least 1,782 + 2 × (180 + 140) = 2,422 µm, so a core under 1,662 µm tall makes
+the die pad-limited. The core then keeps its 52% outline and the gap on the
+west and east sides grows. Our core is 1,893.78 µm tall, so the die is
+core-limited on every side with g = 60 µm, and it measures 2,217 × 2,654 µm
+(5.88 mm²). The pads are centred on each side at a pitch of 91 µm on the west
+and east, 112 µm on the south and 157 µm on the north.
+
+Power grid
+----------
+
+A core ring of 10 µm TopMetal1 and TopMetal2 rails, 5 µm from the core, joins
+the twelve core supply pads. Inside it, 4 µm TopMetal1 straps run vertically
+and 4 µm TopMetal2 straps horizontally, at a pitch of 60 µm per net, with via
+stacks down to the Metal1 followpins at each crossing.
+
+The macros block Metal1 to Metal4 and have their supply pins on Metal4, so
+8 µm Metal5 straps every 24 µm run across each macro and connect up to
+TopMetal1. A macro's VDDARRAY! pin covers only a 19 µm strip along its back
+edge, so a core-wide strap pitch can miss it. The straps are therefore placed
+by query over each macro, allowing for its orientation, with the first (VDD)
+strap 4 µm inside the back edge. A back-to-back pair shares one 24 µm VDD
+strap over its seam. VDD! and VDDARRAY! both connect to VDD.
+
+The static drop estimate at 1.25 times the estimated full load (75 mA per
+rail over the 2.76 mm² core) is 1 to 2 mV across the strap mesh and 3 to 4 mV along the ring for the
+east half, which has no supply pad. That is about 5 to 6 mV in all at 1.25
+times full load against 24 mV, or 4 to 5 mV at full load against the 19.2 mV
+derived above. This is an estimate, and the sign-off IR run gives the
+figure.
+
+Signals route on Metal1 to Metal5 and clocks on Metal2 to Metal5. Metal1 to
+Metal5 get tracks on the cells' own grid (0.48 µm vertical, 0.42 µm
+horizontal) from the die origin.
+
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk`` 8.695 ns, ``smp_clk`` 69.56 ns, ``spi_sclk`` 50 ns,
+       ``res_clk`` 34.78 ns
+   * - shift
+     - 1
+     - 1
+     - ``core_clk``, ``smp_clk`` and ``spi_sclk`` 40 ns, ``res_clk`` is
+       inverted ``core_clk``
+
+The design has 16 scan chains. Chain k enters on ``smp_data[k]`` and leaves
+on ``res_data[k]``. Chains 0 to 13 hold the ``core_clk`` registers in
+horizontal bands of equal count, chain 14 the ``smp_clk`` registers and chain
+15 the ``spi_sclk`` registers. Each chain ends on the result register that
+drives its ``res_data`` bit, and chains 14 and 15 enter that register through
+a lock-up latch (``sg13g2_dllrq_1``). No chain ends on the first stage of a
+synchronizer. Registers are swapped for scan flops after the floorplan and
+stitched by location after a first global placement, and ``scan_en`` is
+buffered as a tree.
+
+The divider register that makes ``res_clk`` leads its chain (chain 5). Next
+to a result register its scan path would race the clock edge that it makes
+itself, and that hold path cannot be repaired. At the first placement chains
+0 to 13 hold 568 to 578 scan flops each, chain 14 holds 213 and chain 15
+holds 73, for 8,356 in all. The only ``core_clk`` registers on a falling edge
+are the 17 result registers, which shift on a rising edge in test mode.
+
+In test mode ``res_clk`` is inverted ``core_clk``, so the result registers,
+which load on the falling edge of ``res_clk``, shift on the rising edge of
+``core_clk`` like the rest of their chain. With ``core_clk`` itself they would
+load on its falling edge and copy the bit that the preceding register had just
+taken, so the last captured bit of every chain would never reach the pin.
+
+
+Verification and sign-off
+=========================
+
+A bit-accurate reference model in Python is written from this page and the
+interface. It generates the test vectors in ``tests/cases/``. The
+self-checking testbench is written from the interface by someone other than
+the RTL's author. It runs in the simulator and in Verilator, and each run
+that carries samples prints ``FIGURE latency_cycles``. The full-load run also
+prints ``FIGURE cycles_per_update`` and gives the activity for the power runs.
+
+.. list-table:: Bench runs (``+test=NAME``)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - All 64 channels, sustained. Gives the throughput and the full-load
+       activity
+   * - quarter
+     - Channels 0 to 15, ended by a table load while they run
+   * - idle
+     - All channels off, SPI traffic and ``mod_sync`` only
+   * - bringup
+     - Reset, table load and noise writes with all channels off, enables,
+       a restart, a noise change while running, extreme noise words
+   * - resets
+     - Each reset alone and together at its minimum length, in every bit of
+       a frame and every cycle of a sample crossing, in mid-traffic, with an
+       access right after each
+   * - spi
+     - Reset values, access types, unlisted addresses, write then read at
+       once over swept core phases, long and short frames
+   * - bist
+     - BIST from idle and while channels run, commands ignored during BIST
+   * - phase
+     - The workload vectors at a random slot and ``smp_clk`` phase, with
+       phase wander
+   * - ppm
+     - ``smp_clk`` fast and slow, a missing and an extra frame
+   * - clocks
+     - ``smp_clk`` started before ``core_clk``, ``core_clk`` paused in
+       traffic
+
+Sign-off covers one level, ``sfm_chip``, laid out flat. The sign-off command
+checks the testbench on the RTL and netlists with coverage and mutants,
+equivalence, clock-domain crossings, setup and hold in both modes at the
+slow and fast corners with extracted parasitics and 5% OCV, port budgets,
+slew, capacitance and fanout, placement, routing, antennas, the power grid
+and static IR drop, and DRC and LVS. The corners are slow_1p08V_125C (max
+RC), typ_1p20V_25C and fast_1p32V_m40C (min RC). The SRAMs' fast view is
+characterized at 1.32 V and −55 °C, not −40 °C. It is the nearest view, so the
+fast corner uses it as it is, and macro figures at that corner carry that
+difference.
+
+The project's own scripts cover the rest:
+
+* a scan shift simulation through every chain, which also recovers each
+  chain's length and its last register,
+* a four-state reset simulation in which no control output is unknown after
+  reset,
+* a floorplan check of utilization, aspect ratio, keep-out, pin sides,
+  supply pads per side, macro orientation, chains and routing layers,
+* the idle, quarter-load and full-load power figures from bench activity on
+  the routed netlist.
+
+Output pads and board load
+--------------------------
+
+The 16 mA output pad's own Liberty limit is 2.1 pF at the slow corner, while
+the board load is 10 pF and the pad's delay tables reach 15 pF. The pads'
+outside pins are therefore listed as macro pins in the sign-off configuration,
+held to the tables' range, and the pad delay at 10 pF (about 4.3 ns at the
+slow corner) is part of each port budget.
+
+
+Changes from the architecture
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - Reason
+   * - Offset removal moves from the sample port into the model unit
+     - The offset sits in the noise word, which the engine prefetches for
+       the expected channel anyway. The sample port would need a second read
+       of ``u_noise``.
+   * - A dropped sample gets no record (the architecture sent an idle record)
+     - At II = 8 the result bus has no spare slot, so an idle record would
+       delay every later record by 8 cycles for good. Word 0 carries the
+       channel number instead, and ``res_frame`` marks valid records only.
+   * - A disabled channel also sends no record
+     - Same record rule for any missing result. The data lines still keep
+       their last value.
+   * - The engine rejects a sample whose tag differs from the prefetched
+       channel, and one whose channel is still in flight
+     - Without this, a drop leaves the prefetched data one channel behind at
+       every later slot, and an extra ``smp_frame`` can put two updates of one
+       channel in flight.
+   * - Gain overflow shifts all three components together, and the covariance
+       diagonal has a floor
+     - Saturating one component alone makes P indefinite, after which the
+       channel does not recover.
+   * - The core ignores SPI requests until its copy of ``spi_cs_n`` has been
+       high once after reset
+     - A reset released in the middle of a frame would otherwise be taken as
+       a frame start and can complete a write to a wrong register.
+   * - ``res_clk`` is inverted ``core_clk`` in test mode (the architecture
+       passed ``core_clk``)
+     - The falling-edge result registers would otherwise lose the captured
+       bit of every chain.
+   * - Three clock gates per SRAM wrapper instead of one
+     - One gate cannot serve the macro edge and the read register edge
+       without reloading the read data from a stale macro output.
+   * - The table word counter and the lock-up latches at the chain ends are
+       new
+     - The word counter runs in the core on the FIFO output, so the table
+       path needs no second crossing.
+       The latches join the ``smp_clk`` and ``spi_sclk`` chains to their
+       ``core_clk`` result register.
