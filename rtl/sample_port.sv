@@ -329,7 +329,12 @@ module sample_port (
   // Memory word assembly
   always_ff @(posedge clk) begin
     if (table_held) begin
-      table_wdata[16 * slot +: 16] <= table_entry[15:0];
+      case (slot)
+        2'd0: table_wdata[15:0] <= table_entry[15:0];
+        2'd1: table_wdata[31:16] <= table_entry[15:0];
+        2'd2: table_wdata[47:32] <= table_entry[15:0];
+        default: table_wdata[63:48] <= table_entry[15:0];
+      endcase
       if (word_complete) begin
         table_addr <= word_addr;
       end
