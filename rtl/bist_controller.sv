@@ -8,6 +8,7 @@
 module bist_controller (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       start,
   input  logic       engine_busy,
@@ -79,7 +80,17 @@ module bist_controller (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequencer runs only from a start until its done pulse has been cleared
+  logic march_clk;
+
+  clock_gate u_march_gate (
+    .clk       (clk),
+    .enable    (start | busy | done),
+    .scan_en   (scan_en),
+    .gated_clk (march_clk)
+  );
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_seen <= '0;
     end else begin
@@ -87,7 +98,7 @@ module bist_controller (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
       busy      <= 1'b0;

@@ -9,6 +9,7 @@ module control_unit (
   input  logic        rst_n,
   input  logic        chip_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
@@ -129,14 +130,23 @@ module control_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request_pending),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (request_pending) begin
       write_addr <= request_addr;
       write_data <= request_data;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       spi_read_data <= 16'd0;
     end else if (request_pending & request_read) begin
@@ -147,6 +157,7 @@ module control_unit (
   register_file u_regs (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .write_strobe       (write_strobe),
     .write_addr         (write_addr),
     .write_data         (write_data),
@@ -185,6 +196,7 @@ module control_unit (
   bist_controller u_bist (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (bist_start),
     .engine_busy (engine_busy),
     .busy        (bist_busy),

@@ -7,6 +7,7 @@
 module register_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        write_strobe,
   input  logic [6:0]  write_addr,
@@ -91,6 +92,8 @@ module register_file (
   logic [3:0]  irq_enable;
   logic [15:0] status;
 
+  logic        settings_clk;
+
   assign write_command       = write_strobe & (write_addr == ADDR_COMMAND);
   assign write_status        = write_strobe & (write_addr == ADDR_STATUS);
   assign write_noise_command = write_strobe & (write_addr == ADDR_NOISE_COMMAND);
@@ -98,6 +101,14 @@ module register_file (
   // BIST wins over a table load asked for in the same write
   assign bist_request  = write_command & write_data[1] & ~bist_busy & ~table_busy & ~noise_busy;
   assign table_request = write_command & write_data[0] & ~write_data[1] & ~bist_busy;
+
+  // The settings change only on these events, so their clock stops in between
+  clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (write_strobe | table_request | bist_request | table_done | noise_load),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
 
   // Commands
   always_ff @(posedge clk or negedge rst_n) begin
@@ -115,7 +126,7 @@ module register_file (
   end
 
   // Table valid and channel enables, cleared by either start
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_valid    <= 1'b0;
       channel_enable <= '0;
@@ -139,7 +150,7 @@ module register_file (
   end
 
   // Settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable         <= 4'd0;
       theta_step         <= 32'd0;
@@ -168,7 +179,7 @@ module register_file (
   end
 
   // Noise staging: [63:48] offset, [47:36] R, [35:24] q phase, [23:12] q depth, [11:0] q amplitude
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       noise_wdata <= 64'd0;
     end else if (noise_load) begin

@@ -12,6 +12,7 @@ module sample_port (
   input  logic        rst_n,
   input  logic        chip_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        smp_clk,
   input  logic        smp_frame,
@@ -182,7 +183,16 @@ module sample_port (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic theta_clk;
+
+  clock_gate u_theta_gate (
+    .clk       (clk),
+    .enable    (visible != write_bin_core),
+    .scan_en   (scan_en),
+    .gated_clk (theta_clk)
+  );
+
+  always_ff @(posedge theta_clk) begin
     if (visible != write_bin_core) begin
       theta_entry[visible[2:0]] <= theta_now;
     end
@@ -251,7 +261,17 @@ module sample_port (
   assign acknowledged    = (bes64_req & bes64_ack) | (bes32_req & bes32_ack) | (harm_req & harm_ack);
   assign table_pop       = table_busy & ~table_held & ~request_pending & (waiting != 4'd0);
 
-  always_ff @(posedge clk) begin
+  // The table path is clocked only while words move
+  logic table_clk;
+
+  clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    (table_pop | table_held),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (table_pop) begin
       table_entry <= {entry[read_bin[2:0]][22], entry[read_bin[2:0]][15:0]};
     end
@@ -327,7 +347,7 @@ module sample_port (
   end
 
   // Memory word assembly
-  always_ff @(posedge clk) begin
+  always_ff @(posedge table_clk) begin
     if (table_held) begin
       case (slot)
         2'd0: table_wdata[15:0] <= table_entry[15:0];

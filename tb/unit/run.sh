@@ -23,7 +23,7 @@ case $bench in
     files="$wrappers $kit_cells $kit_srams"
     ;;
   sample)
-    files="$rtl/sample_port.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv"
+    files="$rtl/sample_port.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv $rtl/clock_gate.sv $kit_cells"
     ;;
   control)
     files="$rtl/control_unit.sv $rtl/spi_slave.sv $rtl/register_file.sv $rtl/bist_controller.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv $wrappers $kit_cells $kit_srams"

@@ -35,7 +35,7 @@ module tb_control;
   reset_sync u_core_reset (.clk(clk), .rst_n(chip_rst_n), .test_mode(1'b0), .rst_sync_n(rst_n));
 
   control_unit dut (
-    .clk(clk), .rst_n(rst_n), .chip_rst_n(chip_rst_n), .test_mode(1'b0),
+    .clk(clk), .rst_n(rst_n), .chip_rst_n(chip_rst_n), .test_mode(1'b0), .scan_en(1'b0),
     .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .irq(irq),
     .mod_sync(mod_sync), .mod_sync_pulse(mod_sync_pulse),
     .channel_enable(channel_enable), .table_valid(table_valid), .theta_step(theta_step),

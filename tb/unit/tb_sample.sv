@@ -22,7 +22,7 @@ module tb_sample;
   logic bes64_ack, bes32_ack, harm_ack;
 
   sample_port dut (
-    .clk(clk), .rst_n(rst_n), .chip_rst_n(chip_rst_n), .test_mode(1'b0),
+    .clk(clk), .rst_n(rst_n), .chip_rst_n(chip_rst_n), .test_mode(1'b0), .scan_en(1'b0),
     .smp_clk(smp_clk), .smp_frame(smp_frame), .smp_data(smp_data),
     .slot_strobe(slot_strobe), .theta_now(theta_now),
     .offer_valid(offer_valid), .offer_channel(offer_channel), .offer_sample(offer_sample),
