@@ -509,7 +509,7 @@ module state_unit
   end
 
   // the record grid assumes the divider and the grid counter leave reset together
-  always_comb begin
+  always @(posedge clk) begin
     if (rst_n && !test_mode) begin
       assert (divider_count == grid_phase[1:0]) else $error("result clock out of step with the record grid");
     end

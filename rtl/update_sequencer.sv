@@ -158,7 +158,8 @@ module update_sequencer
     $fatal(1, "stage limit too small");
   end
 
-  always_comb begin
+  // Checked at the clock edge, so that a random power-up state before reset does not count
+  always @(posedge clk) begin
     if (rst_n && offer_valid) begin
       assert (offer_cycle) else $error("offer outside the offer cycle");
     end
