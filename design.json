@@ -74,7 +74,7 @@
       "+test=quarter",
       "+test=idle",
       "+test=bringup",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=spi",
       "+test=bist",
       "+test=phase",

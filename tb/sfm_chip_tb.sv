@@ -21,7 +21,6 @@ module sfm_chip_tb;
   localparam real RESET_LOW = 200.0;
   localparam real RESET_TO_FRAME = 100.0;
   localparam real TABLE_AFTER_COMMAND = 300.0;
-  localparam real SAMPLE_PORT_OPENS = 278.0;
 
   // register map
   localparam logic [6:0] REG_ID = 7'h00;
@@ -31,15 +30,11 @@ module sfm_chip_tb;
   localparam logic [6:0] REG_DROP_COUNT = 7'h04;
   localparam logic [6:0] REG_BIST_RESULT = 7'h05;
   localparam logic [6:0] REG_CHANNEL_ENABLE0 = 7'h08;
-  localparam logic [6:0] REG_THETA_STEP_HIGH = 7'h10;
-  localparam logic [6:0] REG_THETA_STEP_LOW = 7'h11;
   localparam logic [6:0] REG_THETA_OFFSET = 7'h12;
   localparam logic [6:0] REG_INIT_DEPTH = 7'h18;
   localparam logic [6:0] REG_INIT_AMPLITUDE = 7'h19;
-  localparam logic [6:0] REG_INIT_VAR_PHASE = 7'h1A;
   localparam logic [6:0] REG_NOISE_CHANNEL = 7'h20;
   localparam logic [6:0] REG_NOISE_OFFSET = 7'h21;
-  localparam logic [6:0] REG_NOISE_R = 7'h22;
   localparam logic [6:0] REG_NOISE_COMMAND = 7'h26;
   localparam logic [6:0] REG_LAST = 7'h7F;
 
@@ -47,19 +42,12 @@ module sfm_chip_tb;
   localparam logic [15:0] COMMAND_TABLE_LOAD = 16'h0001;
   localparam logic [15:0] COMMAND_BIST = 16'h0002;
   localparam logic [15:0] COMMAND_CLEAR_DROPS = 16'h0004;
-  localparam int STATUS_TABLE_VALID = 0;
   localparam int STATUS_TABLE_BUSY = 1;
   localparam int STATUS_BIST_BUSY = 2;
-  localparam int STATUS_ENGINE_BUSY = 3;
-  localparam int STATUS_TABLE_DONE = 8;
   localparam int STATUS_BIST_DONE = 9;
-  localparam int STATUS_BIST_FAIL = 10;
-  localparam int STATUS_DROP = 11;
 
   // pins
   logic core_clk = 1'b0;
-  // rst_n and spi_cs_n start unknown, so that driving them at power-up is an edge for
-  // asynchronous resets in a four-state simulation
   logic rst_n = 1'bx;
   logic smp_clk = 1'b0;
   logic smp_frame = 1'b0;
@@ -282,7 +270,6 @@ module sfm_chip_tb;
     int episode;
     int update;
     longint edges;
-    real captured_at;
     bit required;
   } waiting_t;
 
@@ -290,7 +277,6 @@ module sfm_chip_tb;
   real table_earliest;
   int table_index;
   int table_restart_at = NONE;
-  int table_loads_done = 0;
   int converter_channel = 0;
   bit frame_skip = 1'b0;
   int frame_extra_at = NONE;
@@ -302,7 +288,6 @@ module sfm_chip_tb;
   int stream_next = 0;
   int stream_captured = NONE;
   real stream_capture_time [int];
-  real last_capture_time;
   launch_t on_bus;
   bit wander = 1'b0;
   int wander_position = 0;
@@ -401,13 +386,11 @@ module sfm_chip_tb;
 
   function automatic void capture(launch_t s);
     waiting_t w;
-    last_capture_time = $realtime;
     if (s.table_word) begin
       tag_valid = 1'b0;
       table_index++;
       if (table_index == TABLE_WORDS) begin
         table_state = TABLE_IDLE;
-        table_loads_done++;
         converter_channel = CHANNELS - 6;
         stream_armed = stream_after_table;
         stream_after_table = 1'b0;
@@ -439,7 +422,7 @@ module sfm_chip_tb;
     last_enabled[s.tag] = s.required || s.optional;
     if (!(s.required || s.optional)) return;
     w = '{g: s.g, channel: s.tag, episode: s.episode, update: s.update, edges: core_edges,
-          captured_at: $realtime, required: s.required};
+          required: s.required};
     waiting.push_back(w);
     pending[s.tag]++;
   endfunction
@@ -464,8 +447,10 @@ module sfm_chip_tb;
     end
   end
 
-  // mod_sync rises four core cycles before the capture after a sync sample, and each wander
-  // step lands two samples ahead of a sync, so a sample's theta never sees a step or sync jitter.
+  // mod_sync rises four core cycles before the capture that follows a sync sample, so every
+  // later sample of the period keeps a fixed distance to it. A wander step of 8 ns (under one
+  // core cycle, the margin of the theta rule) shortens or stretches the period that ends at a
+  // sync sample, so only that one sample sees it.
   task automatic mod_sync_and_wander(launch_t s);
     if (s.g == NONE || case_sync_period == 0) return;
     if (s.g % case_sync_period == 0) fork_mod_sync(smp_next_rise - 4.0 * core_period);
@@ -692,14 +677,19 @@ module sfm_chip_tb;
           for (int c = 0; c < CHANNELS; c++) change_enable(c, 1'b0, at);
           table_state = TABLE_ARMED;
           table_earliest = at + TABLE_AFTER_COMMAND + 5.0;
+          event_possible[0] = 1'b1;
         end
         if (value[1] && !bist_busy_shadow && !table_busy_shadow) begin
           table_valid_shadow = 1'b0;
           bist_busy_shadow = 1'b1;
+          event_possible[2:1] = 2'b11;
           for (int c = 0; c < CHANNELS; c++) change_enable(c, 1'b0, at);
         end
       end
-      REG_STATUS: if (value[11:8] != 0) irq_change_time = at;
+      REG_STATUS: if (value[11:8] != 0) begin
+        irq_change_time = at;
+        sticky_known &= ~value[11:8];
+      end
       REG_IRQ_ENABLE: begin
         irq_enable_shadow = value[11:8];
         irq_change_time = at;
@@ -751,13 +741,20 @@ module sfm_chip_tb;
 
   // ------------------------------------------------------------ irq
 
+  // Sticky bits as last read, and the events that may still set one: a table load or BIST
+  // from its command until STATUS shows it finished, drops only in runs that allow losses.
+  bit [3:0] sticky_known = 4'b0000;
   bit [3:0] event_possible = 4'b0000;
 
   function automatic void check_irq_against(logic [15:0] status);
-    bit expected;
-    expected = |(status[11:8] & irq_enable_shadow);
-    if (irq === expected) return;
-    if (irq === 1'b1 && (irq_enable_shadow & event_possible) != 0) return;
+    bit lowest;
+    bit highest;
+    if (!status[STATUS_TABLE_BUSY]) event_possible[0] = 1'b0;
+    if (!status[STATUS_BIST_BUSY]) event_possible[2:1] = 2'b00;
+    sticky_known = status[11:8];
+    lowest = |(sticky_known & irq_enable_shadow);
+    highest = |((sticky_known | event_possible) & irq_enable_shadow);
+    if (irq === lowest || irq === highest) return;
     fail($sformatf("irq is %b with STATUS %h and IRQ_ENABLE bits %b", irq, status, irq_enable_shadow));
   endfunction
 
@@ -788,6 +785,7 @@ module sfm_chip_tb;
     irq_enable_shadow = 4'b0000;
     noise_channel_shadow = 6'd0;
     event_possible = 4'b0000;
+    sticky_known = 4'b0000;
     clear_enables_now();
     for (int i = 0; i < waiting.size(); i++) pending[waiting[i].channel]--;
     waiting.delete();
@@ -839,9 +837,18 @@ module sfm_chip_tb;
   endtask
 
   // First reset: clocks start, rst_n is released slot_offset core cycles after an smp_clk edge.
-  task automatic power_up(int slot_offset, real smp_phase);
+  // Asynchronous resets act on an edge in simulation, and a random start may already hold rst_n
+  // low and spi_cs_n high, so both pins get an edge at power-up.
+  task automatic power_on_edges();
+    rst_n = 1'b1;
+    spi_cs_n = 1'b0;
+    #1.0;
     drive_reset(1'b0);
     spi_cs_n = 1'b1;
+  endtask
+
+  task automatic power_up(int slot_offset, real smp_phase);
+    power_on_edges();
     start_clocks(10.0, smp_phase);
     #(RESET_LOW + 100.0);
     release_reset_at_slot(slot_offset);
@@ -874,7 +881,6 @@ module sfm_chip_tb;
   // Table load with the case's settings written while the words stream in.
   task automatic table_load_with_setup(bit check_enable_ignored = 1'b1, int restart_after = NONE);
     spi_write(REG_COMMAND, COMMAND_TABLE_LOAD);
-    event_possible[0] = 1'b1;
     stream_after_table = 1'b1;
     spi_expect(REG_STATUS, 16'h0002, 16'h0007);
     if (check_enable_ignored) begin
@@ -1033,8 +1039,6 @@ module sfm_chip_tb;
     spi_write(REG_IRQ_ENABLE, 16'h0200);
     spi_write(REG_NOISE_OFFSET, 16'h1234);
     spi_write(REG_COMMAND, COMMAND_BIST);
-    event_possible[1] = 1'b1;
-    event_possible[2] = 1'b1;
     spi_expect(REG_STATUS, 16'h0004, 16'h0007);
     spi_write(REG_COMMAND, COMMAND_TABLE_LOAD);
     spi_write(REG_CHANNEL_ENABLE0, 16'h00FF);
@@ -1052,7 +1056,6 @@ module sfm_chip_tb;
 
     // BIST is ignored while the tables load
     spi_write(REG_COMMAND, COMMAND_TABLE_LOAD);
-    event_possible[0] = 1'b1;
     stream_after_table = 1'b1;
     table_restart_at = 1000;
     spi_write(REG_COMMAND, COMMAND_BIST);
@@ -1132,7 +1135,7 @@ module sfm_chip_tb;
     for (int c = 0; c < 6; c++) begin
       spi_write(REG_NOISE_CHANNEL, 6'(c * 11));
       for (int f = 0; f < 5; f++) spi_write(REG_NOISE_OFFSET + f, 16'(c * 16'h1111 + f * 16'h0321));
-      spi_write(REG_NOISE_COMMAND, 16'h0001);
+      spi_write(REG_NOISE_COMMAND, (c == 3) ? 16'h0003 : 16'h0001);
       spi_expect(REG_NOISE_COMMAND, 16'h0000, 16'hFFFD);
     end
     for (int f = 0; f < 5; f++) spi_write(REG_NOISE_OFFSET + f, 16'h0000);
@@ -1218,7 +1221,8 @@ module sfm_chip_tb;
           drive_reset(1'b1);
         end
       join_none
-      spi_transfer(bits, 27, unused);
+      spi_transfer(bits, 27, value);
+      if (value !== 16'h0000) fail($sformatf("read in a frame across the reset release returned %h", value));
       wait_after_reset();
       spi_expect(REG_THETA_OFFSET, 16'h0000);
       spi_expect(REG_ID, CHIP_ID);
@@ -1348,8 +1352,7 @@ module sfm_chip_tb;
     longint pause_samples;
     load_case("clocks");
     losses_allowed = 1'b1;
-    drive_reset(1'b0);
-    spi_cs_n = 1'b1;
+    power_on_edges();
     set_sample_rate(0.0);
     smp_start = 10.0;
     smp_enable = 1'b1;

@@ -45,10 +45,10 @@ CHANNEL_ENABLE0 = 0x08
 COMMAND = 0x01
 
 # A step of 2^21 moves the harmonic address once per sample period. mod_sync every
-# SYNC_PERIOD samples and an offset of 7.5 core cycles keep a sample's address clear of
-# the synchronizer jitter: sample g gets address ((g - 1) mod SYNC_PERIOD) + 1.
+# SYNC_PERIOD samples and an offset of one address (8 core cycles) keep a sample's address
+# clear of the clear and capture jitter: sample g gets address ((g - 1) mod SYNC_PERIOD) + 1.
 THETA_STEP = 1 << 21
-SYNC_THETA_OFFSET = 240
+SYNC_THETA_OFFSET = 256
 SYNC_PERIOD = 167
 FIXED_THETA_OFFSET = 0x2A00
 
