@@ -9,6 +9,7 @@ NUM_MULT ?= 6
 BUILD_DIR ?= build/$(DESIGN)
 SDC_FILE ?= constraints/func.sdc
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export DESIGN_JSON NUM_MULT BUILD_DIR SDC_FILE
 export SYNTH_DIR := $(BUILD_DIR)
@@ -18,7 +19,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 CONSTRAINTS = constraints/common.sdc $(SDC_FILE)
 LAYOUT_SETUP = flow/setup.tcl flow/report.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route final picture check check-floorplan check-log equiv early clean FORCE
+.PHONY: all synth floorplan place cts route final picture check check-floorplan check-log equiv early ci function clean FORCE
 
 all: place picture
 
@@ -66,10 +67,46 @@ route: $(BUILD_DIR)/5_route.ok
 $(BUILD_DIR)/5_route.ok: $(BUILD_DIR)/4_cts.ok FORCE
 	$(call stage,route,$(LAYOUT_SETUP) flow/route.tcl $(BUILD_DIR)/4_cts.odb,$(LAYOUT) flow/route.tcl)
 
+# repair on extracted wires, with the changed nets routed again, in the functional mode and
+# then in shift, whose scan inputs need hold at the chain heads
+eco: $(BUILD_DIR)/5_eco_shift.ok
+$(BUILD_DIR)/5_eco.ok: $(BUILD_DIR)/5_route.ok FORCE
+	$(call stage,eco,$(LAYOUT_SETUP) flow/eco.tcl $(BUILD_DIR)/5_route.odb,\
+	    ECO_FROM=5_route ECO_TO=5_eco $(LAYOUT) flow/eco.tcl)
+
+$(BUILD_DIR)/5_eco_shift.ok: $(BUILD_DIR)/5_eco.ok FORCE
+	$(call stage,eco_shift,$(LAYOUT_SETUP) constraints/shift.sdc flow/eco.tcl $(BUILD_DIR)/5_eco.odb,\
+	    SDC_FILE=constraints/shift.sdc ECO_FROM=5_eco ECO_TO=5_eco_shift $(LAYOUT) flow/eco.tcl)
+
 # filler cells and final views
 final: $(BUILD_DIR)/6_final.ok
-$(BUILD_DIR)/6_final.ok: $(BUILD_DIR)/5_route.ok FORCE
-	$(call stage,final,$(LAYOUT_SETUP) flow/final.tcl $(BUILD_DIR)/5_route.odb,$(LAYOUT) flow/final.tcl)
+$(BUILD_DIR)/6_final.ok: $(BUILD_DIR)/5_eco_shift.ok FORCE
+	$(call stage,final,$(LAYOUT_SETUP) flow/final.tcl $(BUILD_DIR)/5_eco_shift.odb,$(LAYOUT) flow/final.tcl)
+
+# GDS with the cell layouts, seal ring and fill, and a picture of the routed design
+gds: $(BUILD_DIR)/6_gds.ok $(BUILD_DIR)/6_export.ok $(BUILD_DIR)/final.ok
+$(BUILD_DIR)/6_gds.ok: $(BUILD_DIR)/6_final.ok FORCE
+	$(call stage,gds,flow/gds.py $(BUILD_DIR)/6_final.def,\
+	    $(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD_DIR)/6_final.def --output $(BUILD_DIR)/6_final.gds)
+
+# The router's database is of its own format, so sign-off reads one that OpenROAD writes.
+$(BUILD_DIR)/6_export.ok: $(BUILD_DIR)/6_final.ok FORCE
+	$(call stage,export,flow/export.tcl $(BUILD_DIR)/6_final.def,$(PICTURE_EXE) -no_init -exit flow/export.tcl)
+
+$(BUILD_DIR)/final.ok: $(BUILD_DIR)/6_final.ok FORCE
+	$(call stage,final_picture,flow/picture.tcl $(BUILD_DIR)/6_final.def,\
+	    PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_PNG=$(BUILD_DIR)/final.png $(PICTURE) flow/picture.tcl)
+
+# clock tree read back: insertion delay, skew and the setup cost of gating
+clock-tree: $(BUILD_DIR)/4_cts.ok
+	$(PYTHON) scripts/clock_tree.py --sinks $(BUILD_DIR)/reports/4_cts_clock_sinks.txt \
+	    --paths $(BUILD_DIR)/reports/4_cts_setup_clock_paths.txt
+
+# the full sign-off run, then the project's own checks of the layout, which run whatever the
+# verdict; the target fails if either does
+signoff: gds
+	status=0; signoff run signoff/$(DESIGN).toml || status=$$?; \
+	$(MAKE) -k check-floorplan clock-tree scan-shift reset-x power || status=1; exit $$status
 
 # layout picture of the placed design
 picture: $(BUILD_DIR)/placed.ok
@@ -91,9 +128,47 @@ equiv: $(BUILD_DIR)/3_place.ok
 	$(EQUIV) $(BUILD_DIR) 3_place
 
 early: $(BUILD_DIR)/3_place.ok
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out build/ci/early
+
+# RTL checks of every landing: lock, design, testbench and mutants
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/ci/function
+
+# the test command of every landing
+ci: function place check equiv early
 
 clean:
 	rm -rf $(BUILD_DIR)
 
+.PHONY: eco gds clock-tree signoff
+
 FORCE:
+
+# own checks on the laid-out chip: scan shift, four-state reset and power
+# They read the final stage unless VERIFY_STAGE names another, such as 3_place, whose power then
+# rests on placement parasitics.
+VERIFY_STAGE ?= 6_final
+VERIFY_DIR ?= $(BUILD_DIR)/verify
+VERIFY_NETLIST = $(BUILD_DIR)/$(VERIFY_STAGE).v
+VERIFY_DEPENDS = $(if $(filter 6_final,$(VERIFY_STAGE)),$(BUILD_DIR)/6_final.ok)
+POWER_RUNS = idle quarter workload
+
+.PHONY: scan-shift reset-x power
+
+scan-shift: $(VERIFY_DEPENDS)
+	$(SCAN_SHIFT) $(VERIFY_NETLIST) $(BUILD_DIR)/scan_chains.txt $(VERIFY_DIR)/scan
+
+reset-x: $(VERIFY_DEPENDS)
+	@mkdir -p $(VERIFY_DIR)/reset
+	@printf '%s\n' $(RTL_FILES) > $(VERIFY_DIR)/reset/rtl.f
+	$(RESET_X) $(VERIFY_DIR)/reset $(VERIFY_DIR)/reset/rtl.f $(BUILD_DIR)/1_synth.v $(VERIFY_NETLIST)
+
+power: $(VERIFY_DEPENDS)
+	$(POWER_ACTIVITY) $(VERIFY_NETLIST) $(VERIFY_DIR)/power $(POWER_RUNS)
+	POWER_DATABASE=$(BUILD_DIR)/$(VERIFY_STAGE).odb POWER_SPEF=$(BUILD_DIR)/$(VERIFY_STAGE).spef \
+	    POWER_DIR=$(VERIFY_DIR)/power POWER_RUNS="$(POWER_RUNS)" \
+	    POWER_PARASITICS=$(if $(filter 6_final,$(VERIFY_STAGE)),extracted,estimated) \
+	    $(POWER_ANALYSIS) scripts/power.tcl > $(VERIFY_DIR)/power/power.log 2>&1 || { tail -20 $(VERIFY_DIR)/power/power.log; exit 1; }
+	$(PYTHON) scripts/power_figures.py --dir $(VERIFY_DIR)/power --database $(BUILD_DIR)/$(VERIFY_STAGE).odb \
+	    --netlist $(VERIFY_NETLIST) --parasitics $(if $(filter 6_final,$(VERIFY_STAGE)),extracted,estimated) \
+	    --sram-lib-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --out $(BUILD_DIR)/power_figures.txt

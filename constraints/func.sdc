@@ -28,12 +28,14 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/common.sdc
-source /opt/signoff/sdc.tcl
+
+# Every port sits on a pad, so its budget counts from the clock's edge at the clock pin, where
+# the board sees it, and not from the registers' clock.
 
 # sample bus
 set sample_inputs [get_ports {smp_data[*] smp_frame}]
-set_input_delay {*}[at_mean_arrival smp_clk] -max 30.0 $sample_inputs
-set_input_delay {*}[at_mean_arrival smp_clk] -min 0.0 $sample_inputs
+set_input_delay -clock smp_clk -max 30.0 $sample_inputs
+set_input_delay -clock smp_clk -min 0.0 $sample_inputs
 
 # result bus, launched on the falling edge of res_clk and taken by the receiver on the rising edge
 set result_outputs [get_ports {res_data[*] res_frame}]
@@ -42,10 +44,10 @@ set_output_delay -clock res_clk_pin -min 0.0 $result_outputs
 
 # SPI, with spi_miso launched on the rising edge
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}[at_mean_arrival spi_sclk] -max 20.0 $spi_inputs
-set_input_delay {*}[at_mean_arrival spi_sclk] -min 0.0 $spi_inputs
-set_output_delay {*}[at_mean_arrival spi_sclk] -max 20.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival spi_sclk] -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -max 20.0 $spi_inputs
+set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # spi_cs_n also enters the core through a two-flop synchronizer. Its bound is the pin's budget
 # plus one core period.

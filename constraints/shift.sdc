@@ -20,15 +20,17 @@ set_case_analysis 0 [get_ports {smp_frame spi_mosi}]
 set_case_analysis 1 [get_ports spi_cs_n]
 
 source constraints/common.sdc
-source /opt/signoff/sdc.tcl
+
+# The tester drives and strobes at the pins, so the scan budgets count from core_clk's edge at
+# its pin.
 
 # scan in and out
 set scan_inputs [get_ports {smp_data[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 8.0 $scan_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $scan_inputs
+set_input_delay -clock core_clk -max 8.0 $scan_inputs
+set_input_delay -clock core_clk -min 0.0 $scan_inputs
 set scan_outputs [get_ports {res_data[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 8.0 $scan_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $scan_outputs
+set_output_delay -clock core_clk -max 8.0 $scan_outputs
+set_output_delay -clock core_clk -min 0.0 $scan_outputs
 
 # res_frame and spi_miso carry no scan data, and the tester does not strobe them while shifting.
 # They keep a bound of one tester period.

@@ -12,9 +12,6 @@ clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -m
     -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 detailed_placement
 
-# Port budgets follow the tree: the constraints are read again with the tree in place.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # repair
@@ -28,4 +25,5 @@ global_connect
 estimate_parasitics -placement
 
 report_stage 4_cts
+report_clock_sinks 4_cts
 save_stage 4_cts

@@ -2,14 +2,35 @@
 
 source flow/setup.tcl
 source flow/report.tcl
-load_stage $::env(BUILD_DIR)/5_route.odb 1
+load_stage $::env(BUILD_DIR)/5_eco_shift.odb 1
 
-# Decap cells placed after routing break spacing to the wires, so only plain fillers go in.
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so only plain fillers go in.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage 6_final
+# signal ports on Metal5
+# Pad placement puts each port on its bond pad's TopMetal2 plate, but signals stay on Metal1 to
+# Metal5. The bond pad carries the same plate on Metal5, so the ports move there.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes { odb::dbBox_create $bpin $metal5 {*}$box }
+        $bpin setPlacementStatus $status
+    }
+}
+
+# The views are written ahead of extraction, which drops the router's patches.
 save_stage 6_final
-write_verilog $::env(BUILD_DIR)/6_final.v
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/6_final.spef
+read_core_spef $::env(BUILD_DIR)/6_final.spef
+report_stage 6_final

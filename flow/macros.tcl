@@ -23,11 +23,16 @@ proc put_macro {wrapper x y pins} {
     return [expr {[$master getHeight] / double($::dbu)}]
 }
 
-# A wrapper band of 100 um lies between the pin edges of each facing pair. Its registers and
-# BIST collar take about 300 nets out of each edge.
-set band 100.0
+# A wrapper band of 140 um lies between the pin edges of each facing pair. Its registers and
+# BIST collar take about 300 nets out of each edge, and at 100 um the mouth of the u_st0/u_st1
+# band overflowed in global routing even with the full track capacity.
+set band 140.0
 
-# filter memories, top to bottom, flush with the west edge
+# filter memories, top to bottom, near the west edge
+# The stack keeps a channel of 48 um from the west core edge. Wires from the main band into the
+# u_st0/u_st1 band go round the west end of u_st1, and with no channel, or one of 24 um, they
+# overflowed the gcells at its corners.
+set west_channel 48.0
 set top $core_top
 foreach {wrapper pins gap} {
     u_cov0 down 1   u_cov1 up 0   u_cov2 down 1
@@ -35,16 +40,18 @@ foreach {wrapper pins gap} {
 } {
     set height [expr {[[[find_macro $wrapper] getMaster] getHeight] / double($dbu)}]
     set top [expr {$top - $height}]
-    put_macro $wrapper $core_left $top $pins
+    put_macro $wrapper [expr {$core_left + $west_channel}] $top $pins
     if {$gap} { set top [expr {$top - $band}] }
 }
 set filter_stack_bottom $top
 
 # tables along the south edge
-# u_bes32 goes on the next site east of u_bes64, so that its pins stay on the vertical tracks.
+# u_bes32 stands eight sites (3.84 um) east of u_bes64, on the vertical tracks. Abutted, the two
+# layouts broke the well rules across the seam (NW.b1, NBL.c at 3.2 um), and at 3.84 um the
+# rows between them are cut away with the 2 um halos.
 set table_height [put_macro u_bes64 $core_left $core_bottom up]
 set bes64_width [expr {[[[find_macro u_bes64] getMaster] getWidth] / double($dbu)}]
-set bes32_x [expr {$core_left + $site_width * ceil($bes64_width / $site_width)}]
+set bes32_x [expr {$core_left + $site_width * (ceil($bes64_width / $site_width) + 8)}]
 put_macro u_bes32 $bes32_x $core_bottom up
 put_macro u_harm $core_left [expr {$core_bottom + $table_height + $band}] down
 

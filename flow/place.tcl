@@ -13,8 +13,13 @@ global_placement -density 0.60
 
 source flow/scan_stitch.tcl
 
-# timing-driven placement with the chains in
-global_placement -density 0.60 -incremental -timing_driven
+# timing- and routability-driven placement with the chains in
+# The placer judges congestion on global routes with some tracks held back, so that the wrapper
+# bands and their mouths keep room for the repair and hold cells still to come.
+foreach {layer share} {Metal1 0.5 Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1} {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_placement -density 0.60 -incremental -timing_driven -routability_driven
 
 # repair and legal placement
 estimate_parasitics -placement

@@ -85,3 +85,113 @@ foreach lower [$block getInsts] {
     }
 }
 puts "Power grid: $seams back-to-back seams share a VDD strap"
+
+# pad straps on the north and south sides
+# pdngen joins the ring to the pads' supply rails only on the west and east sides, where its
+# TopMetal2 straps pass over the rails. In the north and south rows the rails run along the row,
+# the vss rail nearest the core, and a TopMetal1 strap of VDD would short it. Each pad there gets
+# a VDD strap on TopMetal2 from the outer ring onto its vdd rail, and a VSS strap on TopMetal1
+# from the inner ring, under the outer one, into its vss rail.
+set topmetal1 [$tech findLayer TopMetal1]
+set topmetal2 [$tech findLayer TopMetal2]
+set pad_via [odb::dbVia_create $block pad_strap_via]
+set via_params [odb::dbViaParams]
+$via_params setBottomLayer $topmetal1
+$via_params setCutLayer [$tech findLayer TopVia2]
+$via_params setTopLayer $topmetal2
+$via_params setXCutSize 900
+$via_params setYCutSize 900
+$via_params setXCutSpacing 1060
+$via_params setYCutSpacing 1060
+$via_params setXBottomEnclosure 500
+$via_params setYBottomEnclosure 500
+$via_params setXTopEnclosure 550
+$via_params setYTopEnclosure 550
+$via_params setNumCutRows 5
+$via_params setNumCutCols 5
+$pad_via setViaGenerateRule [$tech findViaGenerateRule viagen67]
+$pad_via setViaParams $via_params
+
+proc ring_segment {net side} {
+    set core [$::block getCoreArea]
+    set segment ""
+    foreach wire [[$::block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $::topmetal2 || [$box getDX] < [$core dx]} continue
+            if {($side eq "north" && [$box yMin] >= [$core yMax]) || ($side eq "south" && [$box yMax] <= [$core yMin])} {
+                set segment $box
+            }
+        }
+    }
+    if {$segment eq ""} { error "power grid: no $net ring on the $side side" }
+    return $segment
+}
+
+# The straps must keep clear of the core's own TopMetal1 straps, which run out to the ring, and
+# of their vias. A strap takes the first slot in front of its pad that keeps 2 um from every
+# supply shape on its layer between the ring and the pad.
+proc blocks_layer {box layer} {
+    if {![$box isVia]} { return [expr {[$box getTechLayer] eq $layer}] }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} { set via [$box getBlockVia] }
+    return [expr {[$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer}]
+}
+
+proc free_slot {layer x_low x_high y_low y_high width} {
+    set clearance [expr {round(2.0 * $::dbu)}]
+    set taken {}
+    foreach net {VDD VSS} {
+        foreach wire [[$::block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box yMax] <= $y_low || [$box yMin] >= $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high} continue
+                if {[blocks_layer $box $layer]} { lappend taken [list [$box xMin] [$box xMax]] }
+            }
+        }
+    }
+    set step [expr {round(0.48 * $::dbu)}]
+    for {set x $x_low} {$x + $width <= $x_high} {incr x $step} {
+        set clear 1
+        foreach span $taken {
+            if {$x - $clearance < [lindex $span 1] && [lindex $span 0] < $x + $width + $clearance} { set clear 0; break }
+        }
+        if {$clear} { return $x }
+    }
+    error "power grid: no room for a strap between [expr {$x_low / double($::dbu)}] and [expr {$x_high / double($::dbu)}] um"
+}
+
+set pad_strap_width [expr {round(12.0 * $dbu)}]
+set pad_straps 0
+foreach side {north south} {
+    set vdd_ring [ring_segment VDD $side]
+    set vss_ring [ring_segment VSS $side]
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        if {($side eq "north" && [$box yMin] < [$core yMax]) || ($side eq "south" && [$box yMax] > [$core yMin])} continue
+
+        # The rails lie 2 to 20 um (vss) and 22 to 40 um (vdd) from the pad's core edge.
+        set sign [expr {$side eq "north" ? 1 : -1}]
+        set edge [expr {$side eq "north" ? [$box yMin] : [$box yMax]}]
+        set vss_rail [lsort -integer [list [expr {$edge + $sign * round(2.0 * $dbu)}] [expr {$edge + $sign * round(20.0 * $dbu)}]]]
+        set vdd_rail [lsort -integer [list [expr {$edge + $sign * round(22.0 * $dbu)}] [expr {$edge + $sign * round(40.0 * $dbu)}]]]
+
+        set x_low [expr {[$box xMin] + round(4.0 * $dbu)}]
+        set x_high [expr {[$box xMax] - round(4.0 * $dbu)}]
+        set y0 [expr {$side eq "north" ? [$vdd_ring yMin] : [lindex $vdd_rail 0]}]
+        set y1 [expr {$side eq "north" ? [lindex $vdd_rail 1] : [$vdd_ring yMax]}]
+        set outside [expr {$side eq "north" ? [list [$vdd_ring yMax] $y1] : [list $y0 [$vdd_ring yMin]]}]
+        set x0 [free_slot $topmetal2 $x_low $x_high {*}$outside $pad_strap_width]
+        set wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+        odb::dbSBox_create $wire $topmetal2 $x0 $y0 [expr {$x0 + $pad_strap_width}] $y1 STRIPE
+        odb::dbSBox_create $wire $pad_via [expr {$x0 + $pad_strap_width / 2}] [expr {([lindex $vdd_rail 0] + [lindex $vdd_rail 1]) / 2}] STRIPE
+
+        set y0 [expr {$side eq "north" ? [$vss_ring yMin] : [lindex $vss_rail 0]}]
+        set y1 [expr {$side eq "north" ? [lindex $vss_rail 1] : [$vss_ring yMax]}]
+        set x0 [free_slot $topmetal1 $x_low $x_high $y0 $y1 $pad_strap_width]
+        set wire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+        odb::dbSBox_create $wire $topmetal1 $x0 $y0 [expr {$x0 + $pad_strap_width}] $y1 STRIPE
+        odb::dbSBox_create $wire $pad_via [expr {$x0 + $pad_strap_width / 2}] [expr {([$vss_ring yMin] + [$vss_ring yMax]) / 2}] STRIPE
+        incr pad_straps
+    }
+}
+puts "Power grid: $pad_straps pads in the north and south rows joined to the ring"

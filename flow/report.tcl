@@ -86,3 +86,78 @@ proc report_stage {stage} {
     }
     close $channel
 }
+
+# Clock arrival and gating of every register, for scripts/clock_tree.py
+# Each line holds the clock, the register's clock pin, the clock gates above it (nearest first),
+# its late and early arrival, and the worst setup slack into and out of the register.
+proc clock_gates_above {net} {
+    if {[dict exists $::gates_above $net]} { return [dict get $::gates_above $net] }
+    set gates {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set input ""
+        if {[string match *lgcp* $master]} {
+            set gates [list [$inst getName]]
+            set input CLK
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set input A
+        }
+        if {$input ne "" && [[$inst findITerm $input] getNet] ne "NULL"} {
+            set gates [concat $gates [clock_gates_above [[$inst findITerm $input] getNet]]]
+        }
+    }
+    dict set ::gates_above $net $gates
+    return $gates
+}
+
+proc worst_setup_slack {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return [expr {$worst == 1e9 ? "-" : [format %.3f $worst]}]
+}
+
+proc report_clock_sinks {stage} {
+    set folder $::env(BUILD_DIR)/reports
+    set ::gates_above [dict create]
+    set channel [open $folder/${stage}_clock_sinks.txt w]
+    puts $channel "clock pin gates late_ns early_ns capture_slack_ns launch_slack_ns"
+    # Generated clocks come first, so that the result registers count under res_clk and not
+    # under its master as well. A falling-edge register's arrival is taken from the clock's fall.
+    set listed [dict create]
+    set clocks [lsort -command {apply {{a b} {expr {[get_property $b is_generated] - [get_property $a is_generated]}}}} [all_clocks]]
+    foreach clock $clocks {
+        set half_period [expr {[get_property $clock period] / 2.0}]
+        foreach pin [all_registers -clock_pins -clock $clock] {
+            if {[dict exists $listed [get_full_name $pin]]} continue
+            dict set listed [get_full_name $pin] 1
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+            set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+            set gates [clock_gates_above [$iterm getNet]]
+            set cell [get_cells -of_objects $pin]
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {$late > $half_period} {
+                set late [expr {$late - $half_period}]
+                set early [expr {$early - $half_period}]
+            }
+            set inputs [lsearch -all -inline -not -exact [get_pins -of_objects $cell -filter "direction == input"] $pin]
+            set capture [worst_setup_slack $inputs]
+            set launch [worst_setup_slack [get_pins -of_objects $cell -filter "direction == output"]]
+            puts $channel [format "%s %s %s %.3f %.3f %s %s" [get_name $clock] [get_full_name $pin] \
+                [expr {[llength $gates] ? [join $gates ,] : "-"}] $late $early $capture $launch]
+        }
+    }
+    close $channel
+
+    # The worst setup path of each endpoint, with both clock paths written out
+    report_checks -scenes slow -path_delay max -group_path_count 300 -endpoint_path_count 1 \
+        -format full_clock_expanded > $folder/${stage}_setup_clock_paths.txt
+}

@@ -185,7 +185,7 @@ foreach chain {14 15} {
     set high [odb::dbNet_create $block "scan_lockup_high_$chain"]
     [$tie findITerm L_HI] connect $high
     [$latch findITerm RESET_B] connect $high
-    set latch_net [odb::dbNet_create $block "scan_lockup_$chain"]
+    set latch_net [odb::dbNet_create $block "scan_lockup_q_$chain"]
     [$latch findITerm Q] connect $latch_net
     set lockup($chain) $latch_net
 }

@@ -33,12 +33,11 @@ foreach macro $macro_names {
 set_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # the stages' common procedures
-# Behind the clock tree the constraints are read with clock_tree_built set, so that port budgets
-# count from the registers' mean clock arrival.
+# Behind the clock tree every clock is propagated.
 proc load_stage {database {tree_built 0}} {
-    set ::clock_tree_built $tree_built
     read_db $database
     read_sdc $::env(SDC_FILE)
+    if {$tree_built} { set_propagated_clock [all_clocks] }
     source $::platform/setRC.tcl
     set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 }
@@ -65,3 +64,29 @@ proc save_stage {name} {
     }
     write_verilog -remove_cells [lsort -unique $physical] $::env(BUILD_DIR)/$name.v
 }
+
+# The router's extraction counts each bond pad's stacked plate as wire of its port net (1.86 pF
+# on an input), and sign-off's does not. Reading a copy of the SPEF without the port nets
+# leaves them at their pin loads, as sign-off times them, so that hold at the port registers is
+# not hidden behind 2 ns of pad charging.
+proc read_core_spef {file} {
+    set ports {}
+    foreach port [get_ports *] { dict set ports [get_full_name $port] 1 }
+    set input [open $file]
+    set output [open $file.core w]
+    set names [dict create]
+    set skip 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*([0-9]+) (\S+)$} $line -> id name]} { dict set names "*$id" [string map {\\ ""} $name] }
+        if {[regexp {^\*D_NET (\S+)} $line -> net]} {
+            set name [expr {[dict exists $names $net] ? [dict get $names $net] : [string map {\\ ""} $net]}]
+            set skip [dict exists $ports $name]
+        }
+        if {!$skip} { puts $output $line }
+        if {$skip && [string match {\*END*} $line]} { set skip 0 }
+    }
+    close $input
+    close $output
+    read_spef $file.core
+}
+

@@ -10,6 +10,8 @@ UTILIZATION = 0.52
 ASPECT = 1.3
 BAND_UM = 90.0
 ENTRY_UM = 50.0
+WEST_CHANNEL_UM = 48.0
+FILTER_STACK = ("u_cov0", "u_cov1", "u_cov2", "u_noise", "u_st0", "u_st1")
 
 PAD_ORDER = {
     "west": [f"smp_data[{bit}]" for bit in range(15, 7, -1)]
@@ -241,8 +243,10 @@ def check_macros(failures, design, sizes, core):
         grid = 0.005
         on_grid = all(abs(v / grid - round(v / grid)) < 1e-6 for v in box[:2])
         failures.check(on_grid, f"{wrapper} lies on the manufacturing grid")
-    flush = [wrapper for wrapper, box in boxes.items() if wrapper != "u_bes32" and abs(box[0] - core[0]) > 0.01]
-    failures.check(not flush, "macros flush with the west core edge" + (f" (not: {', '.join(flush)})" if flush else ""))
+    west = {wrapper: core[0] + (WEST_CHANNEL_UM if wrapper in FILTER_STACK else 0.0) for wrapper in boxes}
+    flush = [wrapper for wrapper, box in boxes.items() if wrapper != "u_bes32" and abs(box[0] - west[wrapper]) > 0.01]
+    failures.check(not flush, f"tables flush with the west core edge, filter stack {WEST_CHANNEL_UM:.0f} um from it"
+                   + (f" (not: {', '.join(flush)})" if flush else ""))
     if "u_cov0" in boxes:
         failures.check(abs(boxes["u_cov0"][3] - core[3]) < 0.01, "filter memories start at the north core edge")
     if "u_bes32" in boxes:

@@ -4,6 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/sfm_chip/1_synth.v"
+odb = "build/sfm_chip/6_final_signoff.odb"
 def = "build/sfm_chip/6_final.def"
 gds = "build/sfm_chip/6_final.gds"
 
@@ -44,3 +45,75 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[timing.macro_pin]]
 name = ["u_pad_res_data_*/pad", "u_pad_res_frame/pad", "u_pad_res_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "The 10 pF board load is above the 16 mA output pad's own Liberty limits (2.1 pF and 1.2 ns at the slow corner); its delay tables reach 15 pF and the port budgets use the delay at 10 pF."
+
+# scan lock-up latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_14", "scan_lockup_15"]
+reason = "The smp_clk and spi_sclk scan chains enter their result register through a lock-up latch (sg13g2_dllrq_1), which holds the last scan bit for half a core_clk cycle in shift mode."
+
+# scan stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["smp_data*"]
+stage = "layout"
+reason = "The layout swaps every flip-flop for its scan twin and stitches sixteen chains from smp_data[k] to the register that drives res_data[k]. With scan_en at 0 every scan flop takes its functional input."
+
+# supply feed points
+# The core ring is joined to the pad ring's supply rails by TopMetal2 straps on the west and
+# east sides. Each core supply pad feeds the grid at the pad end of the nearest strap of its net.
+[power]
+sources.VDD = [["TopMetal2", 282.0, 1624.995], ["TopMetal2", 282.0, 2261.995], ["TopMetal2", 1935.0, 2261.995], ["TopMetal2", 282.0, 441.995]]
+sources.VSS = [["TopMetal2", 302.0, 1196.655], ["TopMetal2", 302.0, 2197.655], ["TopMetal2", 1915.0, 2197.655], ["TopMetal2", 1915.0, 394.445]]
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["mod_sync"]
+to = ["u_core.u_ctrl.u_mod_sync.meta"]
+reason = "mod_sync is an outside pin. It passes a two-flop synchronizer in core_clk, whose output feeds the edge detect."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sample.write_gray", "u_core.u_sample.read_gray_core"]
+reason = "Gray-coded write and read pointers of the sample FIFO, one bit changing per transfer, each bit through its own two-flop synchronizer in the other clock."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ctrl.u_spi.request_toggle", "u_core.u_ctrl.ack_toggle", "u_core.u_sample.overflow_toggle"]
+reason = "Single-bit toggles (SPI request into core_clk, its acknowledge back into spi_sclk, FIFO overflow into core_clk), each through a two-flop synchronizer and an edge detect."
+
+[[crossing]]
+scheme = "reset"
+from = ["spi_cs_n"]
+to = ["u_core.u_ctrl.u_select_sync.meta"]
+reason = "spi_cs_n resets the SPI frame logic asynchronously and is taken into core_clk through a two-flop synchronizer that resets low, so the core ignores requests until it has seen spi_cs_n high once."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_sample.core_ready"]
+reason = "The core-ready flag holds the sample port's write side closed until the core has left reset. It enters smp_clk through the two-flop reset synchronizer of that domain."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through two-flop reset synchronizers in core_clk and smp_clk. The SPI request toggles and hold registers are reset by rst_n alone, and spi_sclk does not run while it is low."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_sample.entry"]
+to = ["u_core.u_sample.offer_channel", "u_core.u_sample.offer_sample", "u_core.u_sample.table_entry"]
+reason = "FIFO words, written in smp_clk and read in core_clk only after the synchronized Gray write pointer shows them, so each has been stable for two core cycles."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ctrl.u_spi.request_data", "u_core.u_ctrl.u_spi.request_addr", "u_core.u_ctrl.u_spi.request_read"]
+to = ["u_core.u_ctrl.write_data", "u_core.u_ctrl.write_addr", "u_core.u_ctrl.write_strobe", "u_core.u_ctrl.spi_read_data"]
+reason = "SPI hold registers, loaded before the request toggle changes and held until the acknowledge returns. The core takes them in the cycle after the synchronized request toggle is seen."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ctrl.spi_read_data"]
+to = ["u_core.u_ctrl.u_spi.miso_q", "u_core.u_ctrl.u_spi.out_shift"]
+reason = "Register read data, held in core_clk from the request until the next request. The SPI shift register loads it after the synchronized acknowledge, three turnaround bits after the address."

@@ -1,0 +1,36 @@
+# Repair on extracted wires of the routed design, in the mode of SDC_FILE
+
+source flow/setup.tcl
+source flow/report.tcl
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+load_stage $::env(BUILD_DIR)/$from.odb 1
+set reports $::env(BUILD_DIR)/reports
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/$from.spef
+read_core_spef $::env(BUILD_DIR)/$from.spef
+report_stage ${from}_extracted
+
+# repair
+# The margins cover the step from this one extraction to sign-off's, which reads the slow
+# corner with the largest and the fast corner with the smallest wire RC.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -allow_congestion
+
+# routing of the changed nets
+detailed_route -output_drc $reports/${to}_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+check_antennas -report_file $reports/${to}_antenna.rpt
+save_stage $to
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/$to.spef
+read_core_spef $::env(BUILD_DIR)/$to.spef
+report_stage $to

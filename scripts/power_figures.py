@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""Idle, quarter-load and full-load power of the chip and their ratios to the specification's targets."""
+
+import argparse
+import re
+import sys
+
+RUNS = ("idle", "quarter", "workload")
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+IDLE_CELL_LIMIT = 0.15
+QUARTER_CORE_LIMIT = 0.40
+MIN_ANNOTATED = 0.95
+
+
+class MissingFigure(Exception):
+    pass
+
+
+def read_power(path):
+    try:
+        text = open(path).read()
+    except OSError:
+        raise MissingFigure(f"no power report {path}")
+    groups = {}
+    for line in text.splitlines():
+        fields = line.split()
+        if fields and fields[0] in GROUPS:
+            if len(fields) < 5:
+                raise MissingFigure(f"cannot read '{line.strip()}' in {path}")
+            groups[fields[0]] = float(fields[4]) * 1e3
+    missing = [group for group in GROUPS if group not in groups]
+    if missing:
+        raise MissingFigure(f"{path} lacks {', '.join(missing)}")
+    cells = groups["Sequential"] + groups["Combinational"] + groups["Clock"]
+    parts = cells + groups["Macro"] + groups["Pad"]
+    if abs(parts - groups["Total"]) > 1e-3 * max(groups["Total"], 1e-6):
+        raise MissingFigure(f"the groups of {path} do not add up to its total")
+    return {"cells": cells, "srams": groups["Macro"], "core": cells + groups["Macro"],
+            "pads": groups["Pad"], "total": groups["Total"]}
+
+
+def read_annotation(path):
+    try:
+        text = open(path).read()
+    except OSError:
+        raise MissingFigure(f"no activity annotation report {path}")
+    counts = dict(re.findall(r"^\s*(saif|unannotated)\s+(\d+)\s*$", text, re.M))
+    if "saif" not in counts or "unannotated" not in counts:
+        raise MissingFigure(f"cannot read the annotation counts in {path}")
+    annotated = int(counts["saif"])
+    return annotated, annotated + int(counts["unannotated"])
+
+
+def read_window(path):
+    try:
+        text = open(path).read()
+    except OSError:
+        raise MissingFigure(f"no testbench log {path}")
+    start = re.search(r"^FIGURE sustained_start_ns (\d+)", text, re.M)
+    end = re.search(r"^FIGURE sustained_end_ns (\d+)", text, re.M)
+    if not start or not end:
+        raise MissingFigure(f"no sustained window in {path}")
+    return int(start.group(1)), int(end.group(1))
+
+
+def clock_energies(path):
+    """Energy per rising and falling clock edge (pJ) of an SRAM for each state of A_MEN, A_WEN, A_REN."""
+    try:
+        text = open(path).read()
+    except OSError:
+        raise MissingFigure(f"no SRAM Liberty {path}")
+    start = re.search(r"pin\(A_CLK\)\s*\{", text)
+    if not start:
+        raise MissingFigure(f"no A_CLK pin in {path}")
+    end = re.search(r"\n\s*(pin|bus)\(", text[start.end():])
+    block = text[start.end():start.end() + end.start()] if end else text[start.end():]
+    groups = re.findall(r'internal_power\(\)\s*\{\s*when\s*:\s*"([^"]*)"\s*;\s*'
+                        r'rise_power\("scalar"\)\s*\{\s*values\s*\(([-\d.eE]+)\)\s*;\s*\}\s*'
+                        r'fall_power\("scalar"\)\s*\{\s*values\s*\(([-\d.eE]+)\)\s*;\s*\}', block)
+    if len(groups) != block.count("internal_power"):
+        raise MissingFigure(f"cannot read every A_CLK internal_power group in {path}")
+    energies = {}
+    for state in range(8):
+        values = {"A_MEN": bool(state & 4), "A_WEN": bool(state & 2), "A_REN": bool(state & 1)}
+        matching = []
+        for when, rise, fall in groups:
+            expression = when.replace("!", " not ").replace("&", " and ").replace("|", " or ")
+            if eval(expression, {}, values):
+                matching.append(float(rise) + float(fall))
+        if len(matching) != 1:
+            raise MissingFigure(f"{len(matching)} A_CLK power conditions of {path} fit state {state:03b}")
+        energies[state] = matching[0]
+    return energies
+
+
+def sram_clock_power(path, library_dir, window_ns):
+    """Counted SRAM clock edges times their Liberty energy, in mW over the window."""
+    try:
+        lines = [line.split() for line in open(path) if line.startswith("SRAM ")]
+    except OSError:
+        raise MissingFigure(f"no SRAM edge counts {path}")
+    if len(lines) != 9:
+        raise MissingFigure(f"{path} counts {len(lines)} SRAMs, not 9")
+    energy = 0.0
+    accesses = 0
+    for fields in lines:
+        if len(fields) != 19 or fields[8] != "edges" or fields[17] != "bist":
+            raise MissingFigure(f"cannot read '{' '.join(fields)}' in {path}")
+        if int(fields[18]):
+            raise MissingFigure(f"{fields[1]} took BIST clock edges, which are not counted")
+        edges = [int(count) for count in fields[9:17]]
+        energies = clock_energies(f"{library_dir}/{fields[2]}_typ_1p20V_25C.lib")
+        energy += sum(edges[state] * energies[state] for state in range(8))
+        accesses += sum(edges[state] for state in range(8) if state & 4)
+    return energy / window_ns, accesses
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", required=True, help="folder of the power and activity reports")
+    parser.add_argument("--database", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--parasitics", required=True, choices=["extracted", "estimated"])
+    parser.add_argument("--sram-lib-dir", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    lines = ["Power of sfm_chip at the typical corner (typ_1p20V_25C), written by scripts/power_figures.py",
+             f"Database {args.database}, parasitics {args.parasitics}.",
+             f"Activity from the chip testbench runs on {args.netlist}, each over its sustained window.",
+             ""]
+    failures = []
+    figures = {}
+    try:
+        for run in RUNS:
+            figures[run] = read_power(f"{args.dir}/{run}_power_no_sram_clock.txt")
+            figures[run]["window"] = read_window(f"{args.dir}/{run}_rtl.log")
+            start, end = figures[run]["window"]
+            clock_mw, accesses = sram_clock_power(f"{args.dir}/{run}_sram_edges.txt", args.sram_lib_dir,
+                                                  end - start)
+            figures[run]["sram_pins"] = figures[run]["srams"]
+            figures[run]["srams"] += clock_mw
+            figures[run]["core"] += clock_mw
+            figures[run]["total"] += clock_mw
+            figures[run]["accesses"] = accesses
+            figures[run]["duty_weighted_srams"] = read_power(f"{args.dir}/{run}_power.txt")["srams"]
+            annotated, pins = read_annotation(f"{args.dir}/{run}_annotation.txt")
+            figures[run]["annotated"] = annotated / pins
+            if annotated / pins < MIN_ANNOTATED:
+                failures.append(f"{run}: activity on {annotated} of {pins} pins only")
+            errors_file = f"{args.dir}/{run}_bench_errors.txt"
+            figures[run]["bench_errors"] = sum(1 for _ in open(errors_file))
+    except (MissingFigure, OSError) as problem:
+        lines.append(f"POWER FAIL: {problem}")
+        open(args.out, "w").write("\n".join(lines) + "\n")
+        print("\n".join(lines))
+        sys.exit(1)
+
+    estimate = " (estimate)"
+    lines.append(f"{'run':<9} {'window ns':<16} {'cells mW':>9} {'SRAMs mW':>9} {'core mW':>9} "
+                 f"{'pads mW':>9} {'total mW':>9} {'accesses':>9} {'activity':>9} {'tb errors':>9}")
+    for run in RUNS:
+        figure = figures[run]
+        window = f"{figure['window'][0]}-{figure['window'][1]}"
+        lines.append(f"{run:<9} {window:<16} {figure['cells']:>9.3f} {figure['srams']:>9.3f} "
+                     f"{figure['core']:>9.3f} {figure['pads']:>9.3f} {figure['total']:>9.3f} "
+                     f"{figure['accesses']:>9} {figure['annotated']:>9.1%} {figure['bench_errors']:>9}")
+    lines.append("")
+
+    idle_ratio = figures["idle"]["cells"] / figures["workload"]["cells"]
+    quarter_ratio = figures["quarter"]["core"] / figures["workload"]["core"]
+    checks = [("idle cells / full-load cells", idle_ratio, IDLE_CELL_LIMIT, ""),
+              ("quarter core / full-load core", quarter_ratio, QUARTER_CORE_LIMIT, estimate)]
+    lines.append(f"{'ratio':<32} {'figure':>7} {'target':>8}  result")
+    for name, ratio, limit, note in checks:
+        verdict = "pass" if ratio <= limit else "fail"
+        if verdict == "fail":
+            failures.append(f"{name} is {ratio:.1%}, above {limit:.0%}")
+        lines.append(f"{name:<32} {ratio:>7.1%} {'<= ' + format(limit, '.0%'):>8}  {verdict}{note}")
+    lines.append("")
+    duty_weighted = ", ".join(f"{figures[run]['duty_weighted_srams']:.3f} mW ({run})" for run in RUNS)
+    lines += ["Cells are the standard cells with the clock tree, core adds the SRAMs, pads are the pad ring.",
+              "SRAM power is the report's figure for the SRAM pins other than their clocks, plus every counted",
+              "SRAM clock edge at the Liberty energy of its A_MEN, A_WEN and A_REN state. The report's own",
+              f"duty-weighted SRAM figures were {duty_weighted}.",
+              "SRAM and core figures are estimates, because the SRAM Liberty gives one typical energy per access."]
+    if args.parasitics == "estimated":
+        lines.append("Every figure is an estimate: placed design, placement parasitics, ideal clocks.")
+    for run in RUNS:
+        if figures[run]["bench_errors"]:
+            lines.append(f"The netlist run {run} printed {figures[run]['bench_errors']} testbench errors "
+                         f"in its window ({args.dir}/{run}_bench_errors.txt).")
+    for failure in failures:
+        lines.append(f"Missed: {failure}")
+    lines.append(f"POWER {'PASS' if not failures else 'FAIL'}")
+
+    open(args.out, "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
