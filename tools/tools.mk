@@ -8,7 +8,8 @@ SYNTH = $(SYNTH_EXE) tools/synth.tcl
 # place and route, taking OpenROAD's commands
 OPENROAD_EXE ?= laypnr
 LAYOUT_THREADS ?= 8
-LAYOUT = $(OPENROAD_EXE) -threads $(LAYOUT_THREADS) -no_init -exit
+LAYOUT_CPUS ?= 7-14
+LAYOUT = taskset -c $(LAYOUT_CPUS) $(OPENROAD_EXE) -threads $(LAYOUT_THREADS) -no_init -exit
 
 # pictures, drawn by OpenROAD itself from a stage's DEF
 PICTURE_EXE ?= openroad
@@ -20,3 +21,11 @@ SIM = $(SIM_EXE) sim
 
 # equivalence of a layout netlist with the RTL: tools/equiv.sh BUILD_DIR STAGE
 EQUIV = tools/equiv.sh
+
+# scan shift, four-state reset and activity for power, simulated on netlists or the RTL
+SCAN_SHIFT = SIM_EXE=$(SIM_EXE) tools/scan_shift.sh
+RESET_X = SIM_EXE=$(SIM_EXE) tools/reset_x.sh
+POWER_ACTIVITY = SIM_EXE=$(SIM_EXE) tools/power_activity.sh
+
+# power analysis of a laid-out stage
+POWER_ANALYSIS = $(OPENROAD_EXE) -threads 4 -no_init -exit

@@ -1,0 +1,64 @@
+#!/bin/bash
+# Pin activity and SRAM clock edges of a netlist in chip testbench runs:
+# tools/power_activity.sh NETLIST WORK_DIR RUN...
+set -euo pipefail
+
+netlist=$1
+work=$2
+shift 2
+simulator=${SIM_EXE:-poppy}
+mkdir -p "$work"
+[ -f "$netlist" ] || { echo "activity: $netlist is missing"; exit 1; }
+
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}" \
+    > "$work/rtl.f"
+
+# The testbench wants res_clk, the result words, spi_miso and irq to change exactly on their clock
+# edges, so those registers and the res_clk divider keep zero delay.
+python3 scripts/register_delays.py "$netlist" "$work/registers.sdf" \
+    --keep-zero 'u_core\.u_state\.(u_divider\.count|res_data|res_frame)|u_spi\.miso_q|u_regs\.irq\$'
+
+for run in "$@"; do
+    # window
+    # The RTL run gives the run's sustained window, which the netlist run repeats cycle for cycle.
+    rtl_log=$work/${run}_rtl.log
+    "$simulator" sim -f tb/kit_models.f -f "$work/rtl.f" tb/sfm_chip_tb.sv --top sfm_chip_tb -nospecify \
+        --threads 4 "+test=$run" > "$rtl_log" 2>&1 || true
+    if ! grep -q "^BENCH PASS" "$rtl_log"; then
+        echo "activity: the RTL run $run failed, log in $rtl_log"
+        exit 1
+    fi
+    start_ns=$(awk '$1 == "FIGURE" && $2 == "sustained_start_ns" { print $3 }' "$rtl_log")
+    end_ns=$(awk '$1 == "FIGURE" && $2 == "sustained_end_ns" { print $3 }' "$rtl_log")
+    if [ -z "$start_ns" ] || [ -z "$end_ns" ] || [ "$end_ns" -le "$start_ns" ]; then
+        echo "activity: no sustained window in $rtl_log"
+        exit 1
+    fi
+
+    # netlist run
+    # Registers start from random values, as in silicon, because an X that the testbench never
+    # overwrites masks every toggle behind it, which in idle hid two thirds of the combinational
+    # power. The run stops at the window's end, which the simulator reports as a time-out
+    # (exit 1), so the activity file's own duration tells a finished window.
+    log=$work/${run}_netlist.log
+    rm -f "$work/${run}_nets.saif"
+    begin=$SECONDS
+    "$simulator" sim -f tb/kit_models.f "$netlist" tb/sfm_chip_tb.sv tb/sram_access_counter.sv \
+        --top sfm_chip_tb --top sram_access_counter -sdf "typ:sfm_chip_tb.dut=$work/registers.sdf" \
+        -initreg random:1 --threads 4 \
+        "+test=$run" "+count_from_ns=$start_ns" "+count_to_ns=$end_ns" \
+        --activity "$work/${run}_nets.saif" --activity-scope sfm_chip_tb.dut \
+        --activity-from "${start_ns}000" -timeout "${end_ns}000" > "$log" 2>&1 || true
+    duration=$(grep -o '(DURATION [0-9]*)' "$work/${run}_nets.saif" 2>/dev/null | tr -dc '0-9' || true)
+    # It ends with the last event before the time-out, so it may fall short by under a core cycle.
+    if [ -z "$duration" ] || [ $(( (end_ns - start_ns) * 1000 - duration )) -gt 8695 ]; then
+        grep -v warning "$log" | tail -10
+        echo "activity: the netlist run $run did not cover $start_ns to $end_ns ns, log in $log"
+        exit 1
+    fi
+    python3 scripts/saif_pins.py "$netlist" "$work/${run}_nets.saif" "$work/$run.saif"
+    grep "^SRAM " "$log" > "$work/${run}_sram_edges.txt" || true
+    grep "^ERROR" "$log" > "$work/${run}_bench_errors.txt" || true
+    echo "activity: $run from $start_ns to $end_ns ns in $((SECONDS - begin)) s," \
+        "$(wc -l < "$work/${run}_bench_errors.txt") testbench errors in the window"
+done
