@@ -79,7 +79,9 @@
       "+test=bist",
       "+test=phase",
       "+test=ppm",
-      "+test=clocks"
+      "+test=clocks",
+      "+test=testmode",
+      "+test=races"
     ]
   },
   "spec": "doc/specification.rst",

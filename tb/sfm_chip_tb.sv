@@ -279,6 +279,7 @@ module sfm_chip_tb;
   int table_restart_at = NONE;
   int converter_channel = 0;
   bit frame_skip = 1'b0;
+  bit frames_held = 1'b0;
   int frame_extra_at = NONE;
   int tag = 0;
   bit tag_valid = 1'b0;
@@ -352,7 +353,7 @@ module sfm_chip_tb;
       return s;
     end
 
-    s.frame = (converter_channel == 0 && !frame_skip) || (stream_active && stream_next == frame_extra_at);
+    s.frame = (converter_channel == 0 && !frame_skip && !frames_held) || (stream_active && stream_next == frame_extra_at);
     if (s.frame) s.tag = 0;
     else if (tag_valid) s.tag = (tag + 1) % CHANNELS;
     if (stream_active || (stream_armed && s.frame)) s.g = stream_active ? stream_next : 0;
@@ -776,6 +777,17 @@ module sfm_chip_tb;
     end
   end
 
+  real irq_rise_time = -1.0;
+  real irq_fall_time = -1.0;
+
+  initial begin : irq_edge_times
+    forever begin
+      @(irq);
+      if (irq === 1'b1) irq_rise_time = $realtime;
+      else if (irq === 1'b0) irq_fall_time = $realtime;
+    end
+  end
+
   // ------------------------------------------------------------ reset
 
   function automatic void reset_bench_state();
@@ -1126,10 +1138,15 @@ module sfm_chip_tb;
       spi_write(address, 16'hFFFF);
       spi_expect(address, 16'h0000);
     end
-    for (int i = 0; i < 15; i++) begin
-      address = rw_address(i);
-      spi_write(address, 16'h0000);
+    // every register written before any is read back, so a write that disturbs another
+    // register or a bit that only holds between its own writes shows up
+    foreach (readback_patterns[p]) begin
+      for (int i = 0; i < 15; i++) spi_write(rw_address(i), readback_value(p, rw_address(i)));
+      for (int i = 14; i >= 0; i--)
+        spi_expect(rw_address(i), readback_value(p, rw_address(i)) & rw_mask(rw_address(i)));
     end
+    for (int i = 0; i < 15; i++) spi_write(rw_address(i), 16'h0000);
+    for (int i = 0; i < 15; i++) spi_expect(rw_address(i), 16'h0000);
 
     // noise words through the staging registers
     for (int c = 0; c < 6; c++) begin
@@ -1178,6 +1195,14 @@ module sfm_chip_tb;
       7'h1A, 7'h1B, 7'h1C, 7'h22, 7'h23, 7'h24, 7'h25: return 16'h0FFF;
       default: return 16'hFFFF;
     endcase
+  endfunction
+
+  // The last pattern differs per register and catches a write landing at the wrong address.
+  logic [15:0] readback_patterns [5] = '{16'h0000, 16'hFFFF, 16'h5555, 16'hAAAA, 16'hC6A5};
+
+  function automatic logic [15:0] readback_value(int index, logic [6:0] address);
+    if (index < 4) return readback_patterns[index];
+    return readback_patterns[index] ^ (16'(address) * 16'h0203);
   endfunction
 
   function automatic logic [6:0] unlisted_address(int index);
@@ -1385,6 +1410,162 @@ module sfm_chip_tb;
     spi_expect(REG_STATUS, 16'h0800, 16'h0800);
   endtask
 
+  // test_mode is static, so the return to functional operation goes through a reset
+  task automatic test_testmode();
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    power_on_edges();
+    start_clocks(10.0, 0.66);
+    #(RESET_LOW + 100.0);
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    drive_reset(1'b1);
+    repeat (8) @(posedge core_clk);
+    for (int i = 0; i < 64; i++) begin
+      @(core_clk);
+      #(1.0);
+      if (res_clk !== ~core_clk) fail($sformatf("res_clk %b with core_clk %b in test mode", res_clk, core_clk));
+    end
+
+    test_mode = 1'b0;
+    pulse_reset();
+    arm_monitors();
+    wait_after_reset();
+    spi_expect(REG_ID, CHIP_ID);
+    spi_expect(REG_STATUS, 16'h0000);
+    repeat (64) @(posedge core_clk);
+  endtask
+
+  // Drops made one at a time, each by four short smp_clk periods, with a clear swept across
+  // each drop in steps of half a core cycle
+  real drop_delay;
+  real clear_delay;
+  int race_lead;
+  bit extra_done;
+
+  task automatic add_sample();
+    repeat (4) begin
+      smp_step = -smp_period / 4.0;
+      @(posedge smp_clk);
+    end
+  endtask
+
+  // Edge 24 of the write lands step half cycles off the time at which the clear and the drop
+  // would reach irq together.
+  task automatic race_drop(int step, logic [6:0] address, logic [15:0] value, output real edge24);
+    real delay;
+    @(posedge smp_clk);
+    delay = race_lead * smp_period + drop_delay - clear_delay - (SPI_LEAD + 23.0 * SPI_PERIOD)
+            + (step - 12) * core_period / 2.0;
+    extra_done = 1'b0;
+    fork
+      begin
+        repeat (race_lead) @(posedge smp_clk);
+        add_sample();
+        extra_done = 1'b1;
+      end
+    join_none
+    #(delay);
+    edge24 = edge24_time();
+    spi_write(address, value);
+    wait (extra_done);
+    #(drop_delay + 200.0);
+  endtask
+
+  task automatic test_races();
+    logic [15:0] value;
+    logic [15:0] count_before;
+    real start;
+    real edge24;
+    bit seen_set;
+    bit seen_clear;
+    power_up(1, 0.71);
+    wait_after_reset();
+    spi_write(REG_IRQ_ENABLE, 16'h0800);
+    event_possible[3] = 1'b1;
+
+    // bring the FIFO to its limit
+    for (int i = 0; i < 8 && irq !== 1'b1; i++) begin
+      @(posedge smp_clk);
+      add_sample();
+      #(2000.0);
+    end
+    if (irq !== 1'b1) begin
+      fail("no drop after eight extra samples");
+      return;
+    end
+
+    // timing of a W1C and of a drop, as seen on irq
+    start = edge24_time();
+    spi_write(REG_STATUS, 16'h0800);
+    #(200.0);
+    if (irq_fall_time < start) begin
+      fail("W1C of DROP did not lower irq");
+      return;
+    end
+    clear_delay = irq_fall_time - start;
+    @(posedge smp_clk);
+    start = $realtime;
+    add_sample();
+    #(2000.0);
+    if (irq_rise_time < start) begin
+      fail("extra sample at the FIFO limit not dropped");
+      return;
+    end
+    drop_delay = irq_rise_time - start;
+    race_lead = int'($ceil((SPI_LEAD + 23.0 * SPI_PERIOD + clear_delay - drop_delay + 8.0 * core_period) / smp_period));
+    if (race_lead < 1) race_lead = 1;
+    $display("irq rises %0.1f ns after an extra sample starts and falls %0.1f ns after edge 24 of a W1C",
+             drop_delay, clear_delay);
+
+    // W1C of DROP against a drop
+    seen_set = 1'b0;
+    seen_clear = 1'b0;
+    for (int k = 0; k < 24; k++) begin
+      spi_write(REG_STATUS, 16'h0800);
+      spi_read(REG_DROP_COUNT, count_before);
+      start = $realtime;
+      race_drop(k, REG_STATUS, 16'h0800, edge24);
+      spi_read(REG_DROP_COUNT, value);
+      if (value == count_before) fail($sformatf("extra sample %0d not dropped", k));
+      spi_read(REG_STATUS, value);
+      if (value[11]) seen_set = 1'b1;
+      else seen_clear = 1'b1;
+      if (!value[11] && irq_rise_time < start)
+        fail($sformatf("drop left DROP clear and irq low, W1C edge 24 at %0.1f ns", edge24));
+      if (value[11] && irq_rise_time > start && edge24 >= irq_rise_time)
+        fail($sformatf("W1C after the drop left DROP set, edge 24 at %0.1f ns", edge24));
+    end
+    if (!(seen_set && seen_clear)) fail("the W1C sweep did not cross the drop");
+
+    // CLEAR_DROPS against a drop, with DROP_COUNT at least 1 before it
+    seen_set = 1'b0;
+    seen_clear = 1'b0;
+    for (int k = 0; k < 24; k++) begin
+      @(posedge smp_clk);
+      add_sample();
+      #(drop_delay + 200.0);
+      spi_write(REG_STATUS, 16'h0800);
+      start = $realtime;
+      race_drop(k, REG_COMMAND, COMMAND_CLEAR_DROPS, edge24);
+      spi_read(REG_DROP_COUNT, value);
+      if (value > 1) fail($sformatf("DROP_COUNT %0d after CLEAR_DROPS raced a drop", value));
+      if (irq_rise_time < start) fail($sformatf("extra sample %0d not dropped", k));
+      else if (edge24 >= irq_rise_time && value != 0)
+        fail($sformatf("DROP_COUNT %0d after a CLEAR_DROPS that followed the drop", value));
+      if (value == 1) seen_set = 1'b1;
+      else seen_clear = 1'b1;
+    end
+    if (!(seen_set && seen_clear)) fail("the CLEAR_DROPS sweep did not cross the drop");
+
+    // A table load waits for its frame however long the samples run without one. The command
+    // goes straight to spi_transfer, so the bench sends no table stream after it.
+    frames_held = 1'b1;
+    spi_transfer({1'b0, REG_COMMAND, COMMAND_TABLE_LOAD, 40'h0}, 24, value);
+    repeat (TABLE_WORDS + CHANNELS) @(posedge smp_clk);
+    spi_expect(REG_STATUS, 16'h0002, 16'h0107);
+  endtask
+
   // ------------------------------------------------------------ main
 
   initial begin : main
@@ -1409,6 +1590,8 @@ module sfm_chip_tb;
       "phase": test_phase();
       "ppm": test_ppm();
       "clocks": test_clocks();
+      "testmode": test_testmode();
+      "races": test_races();
       default: fail({"unknown test ", test_name});
     endcase
     drain();
