@@ -19,7 +19,13 @@ module reset_sync (
     end
   end
 
-  // Scan needs the reset pin to control every flop directly
-  assign rst_sync_n = test_mode ? rst_n : release_n;
+  // Scan needs the reset pin to control every flop directly. The bypass is a kit mux, so
+  // that synthesis keeps it apart from the reset tree and test_mode visibly selects it.
+  sg13g2_mux2_1 u_test_mux (
+    .A0 (release_n),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule

@@ -95,6 +95,13 @@ from = ["u_core.u_sample.core_ready"]
 reason = "The core-ready flag holds the sample port's write side closed until the core has left reset. It enters smp_clk through the two-flop reset synchronizer of that domain."
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_ctrl.u_spi.*"]
+modes = ["func"]
+reason = "spi_sclk runs only during a frame, so a synchronizer in its domain would release a reset only at the second edge of a frame. The SPI frame logic is held in reset while rst_n is low or spi_cs_n is high and is released by spi_cs_n falling, ahead of the first spi_sclk edge by the recovery time that timing checks; the request toggle and hold registers take rst_n alone, and spi_sclk does not run while it is low."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
