@@ -4,7 +4,10 @@ Design review
 
 The plan was reviewed twice before the RTL, each time by working concrete
 cases through it. R1 to R13 are the findings of the first review and S1 to
-S6 those of the second, each with the check that covers it.
+S6 those of the second. The last column gives the check that covers each
+finding as the project has it now: a run of the chip testbench (``+test=NAME``),
+an assertion in the RTL, one of the project's own scripts (``make TARGET``) or
+a sign-off check. A check that is still only planned is marked as not built.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +26,8 @@ S6 those of the second, each with the check that covers it.
      - Only 6 and 8 are allowed. The first synthesis counts both and keeps
        the one nearer 31,000 cells.
      - Elaboration check on NUM_MULT in ``sfm_chip``. ``+test=workload``
-       (cycles per update at most 8, no drop).
+       (64 channels sustained, no drop), whose cycles per update are held
+       to 8 by the sign-off goal.
    * - R2
      - At equal rates a backlog never drains, so samples queued before the
        core left reset, or after a clock pause, miss 96 cycles for good. A
@@ -34,10 +38,12 @@ S6 those of the second, each with the check that covers it.
        run on a fixed grid. More than two waiting samples are dropped oldest
        first and counted. The write side stays closed until the core is out
        of reset.
-     - ``+test=ppm`` (``smp_clk`` fast and slow, a missing and an extra
-       frame) and ``+test=clocks`` (``smp_clk`` before ``core_clk``,
-       ``core_clk`` paused), checking latency, channel and drop count.
-       Assertion on FIFO occupancy at each slot (planned).
+     - ``+test=ppm`` (``smp_clk`` 4,000 ppm fast, then slow, a missing and
+       an extra frame, DROP_COUNT equal to the lost samples),
+       ``+test=clocks`` (``smp_clk`` 1.5 µs ahead of ``core_clk``,
+       ``core_clk`` stopped for 3 µs in traffic) and ``+test=phase``
+       (wander, no drop), checking latency, channel and drop count. The
+       assertion on FIFO occupancy at each slot is not built.
    * - R3
      - A reset synchronizer on ``spi_sclk`` ends the reset only inside the
        first frame, which then loses two bits. A read without turnaround
@@ -46,9 +52,13 @@ S6 those of the second, each with the check that covers it.
      - Frame logic reset by ``rst_n`` or ``spi_cs_n`` high, released by
        ``spi_cs_n`` falling. Three turnaround bits in a read. ``spi_cs_n``
        high at least 35 ns between frames.
-     - ``+test=resets`` (first allowed frame after reset, ``rst_n`` at each
-       bit of a frame) and ``+test=spi`` (20 MHz writes and reads over swept
-       core phases). Recovery check on ``spi_cs_n`` in sign-off timing.
+     - ``+test=resets`` (first frame 100 ns after reset, ``rst_n`` at each
+       of edges 1 to 27, ``spi_cs_n`` aborts with the next frame 35 ns
+       later) and ``+test=spi`` (20 MHz writes and reads over 13 core
+       phases, a read at once after each write, long and short frames).
+       Recovery of the frame logic after ``spi_cs_n`` falls, in the func-mode
+       sign-off timing. A frame between 10 ns and 100 ns after reset is
+       tested at 10 ns only.
    * - R4
      - Gating each memory enable by channel enable blocks table load and
        noise writes while all channels are off. After BIST the noise word
@@ -57,9 +67,10 @@ S6 those of the second, each with the check that covers it.
      - The channel condition applies to update accesses only. BIST clears
        the enables and TABLE_VALID. S is clamped before the reciprocal.
      - ``+test=bringup`` (load and noise writes with all channels off,
-       channels with R = 0, with a zero noise word and with an all-ones
-       noise word). Assertion that each host write reaches the macro's
-       enable and write enable (planned).
+       then channels with R = 0, with R = Q = 0 and with every code at
+       0xFFF, bit-exact against the model) and ``+test=bist`` (BIST, then
+       load, noise and channels). The assertion that each host write reaches
+       the macro's enable and write enable is not built.
    * - R5
      - ``res_data`` launched by ``core_clk`` leaves 8.7 ns against a 14 ns
        output budget and needs a multicycle exception resting on a counter
@@ -67,46 +78,52 @@ S6 those of the second, each with the check that covers it.
      - medium
      - The result registers run on ``res_clk`` itself and load on its
        falling edge. No exception.
-     - Func-mode sign-off timing of ``res_data`` and ``res_frame``. The
-       bench receiver samples on rising ``res_clk`` in every run and fails
-       on any change away from a falling edge.
+     - Every bench run. The receiver samples on rising ``res_clk`` and
+       fails on any change of ``res_data`` or ``res_frame`` away from a
+       falling edge. Func-mode sign-off timing of both, counted from the
+       ``res_clk`` edge at its pin.
    * - R6
      - θ taken at the slot moves by up to 7 cycles between power-ups,
        about 2.8% of A in h at 28 kHz.
      - medium
      - θ is taken when the sample becomes visible in the core, plus a
        register offset.
-     - ``+test=phase`` (the workload vectors at another slot phase and
-       ``smp_clk`` phase, same expected records).
+     - ``+test=phase`` against ``+test=workload``: the same vectors with
+       ``rst_n`` at another slot phase and a random ``smp_clk`` phase give
+       the same records.
    * - R7
      - The first latency budget left out a port register and the second
        issue cycle of wide product levels, about 82 cycles instead of 73.
      - medium
      - Samples are captured straight into the FIFO, and the slot grid is
        aligned to the record grid. Budget rebuilt from the real schedule.
-     - Sequencer assertion of one issue per multiplier and cycle.
-       ``FIGURE latency_cycles`` in every run with samples, with random
-       phases in ``+test=phase``, held to 96 by the sign-off goal.
+     - Sequencer assertion of one issue per multiplier and cycle. Every
+       bench run fails a record later than 96 core cycles, and the worst
+       ``FIGURE latency_cycles`` over the runs, which release ``rst_n`` at
+       slot phases 0 to 7, is held to 96 by the sign-off goal.
    * - R8
      - The 10 pF board load exceeds the output pad's own 2.1 pF limit, so
        the electrical check fails on all outputs.
      - medium
      - The pads' outside pins are listed as macro pins and held to the pad
        tables' 15 pF. The pad delay at 10 pF is in each port budget.
-     - Sign-off timing and electrical checks, func mode, all corners.
+     - Sign-off timing and electrical checks, func mode, all corners, with
+       the output pads' outside pins listed as macro pins.
    * - R9
      - No I/O supply pads on the west and east sides, so 18 switching
        outputs draw about 0.28 A over a millimetre of ring rail.
      - medium
      - I/O supply pads on each side, two pairs on the east, beside the
        clock pad.
-     - CI floorplan check of the pad order and supply pads per side.
+     - Floorplan check (``make check-floorplan``, part of ``make ci``) of
+       the pad order and the supply pads per side.
    * - R10
      - BIST collars beside ``u_ctrl`` would run about 200 nets per macro
        over up to 2.5 mm.
      - low
      - Each collar sits in its wrapper at the macro's pin edge.
-     - Placed design and the layout picture.
+     - Placed design and its picture (``make picture``). No script checks
+       where the collars are placed.
    * - R11
      - Slot grid, result bus and ``smp_clk`` run at one rate, so a sample
        clock 100 ppm fast loses about 22 updates per channel every second.
@@ -121,14 +138,19 @@ S6 those of the second, each with the check that covers it.
      - high
      - A test-mode multiplexer in the divider wrapper replaces ``res_clk``
        (see S6). The result registers end the ``core_clk`` chains.
-     - Scan shift simulation through every chain.
+     - ``make scan-shift`` on the routed netlist: every chain shifts with
+       its listed length and ends on the result register behind its pin.
+       ``+test=testmode`` checks ``res_clk`` against inverted ``core_clk``
+       with ``test_mode`` high.
    * - R13
      - A core-wide Metal5 strap pitch can miss a macro's 19 µm VDDARRAY!
        strip.
      - medium
      - The strap is placed by query over each macro, shared across
        back-to-back seams, and VDDARRAY! is in the global connections.
-     - Unconnected-supply check in CI, sign-off grid check and LVS.
+     - Log check of the floorplan and placement (``make check-log``, part
+       of ``make ci``), which fails on an unconnected supply. Sign-off grid
+       check and LVS.
    * - S1
      - At II = 8 an idle record for a dropped sample has no slot on the
        result bus, so each drop delays every later record by 8 cycles and
@@ -136,8 +158,9 @@ S6 those of the second, each with the check that covers it.
      - high
      - No record for a dropped sample. Word 0 carries the channel and
        ``res_frame`` marks only valid records.
-     - ``+test=ppm``, checking latency and the channel of each record
-       across drops.
+     - ``+test=ppm`` and ``+test=clocks``, checking latency and the
+       channel of each record across drops, and that a lost sample leaves
+       no record and no placeholder.
    * - S2
      - After a drop the engine holds data prefetched for the dropped
        channel. Waiting for the offered one keeps the backlog at three, so
@@ -146,7 +169,8 @@ S6 those of the second, each with the check that covers it.
      - The engine rejects a sample whose tag differs from the prefetched
        channel, counts it, and prefetches the channel after the offered tag.
      - ``+test=ppm`` (drops under a fast ``smp_clk``, all later records
-       checked against the model).
+       checked against the model, DROP_COUNT counting drops and rejects
+       exactly).
    * - S3
      - Saturating one gain component alone makes P indefinite, later gains
        change sign and the channel never recovers. A model written from the
@@ -154,9 +178,12 @@ S6 those of the second, each with the check that covers it.
      - high
      - On overflow all three gain components shift right together. The
        covariance diagonal has a positive floor.
-     - Reference model self-test against a floating-point filter.
-       ``+test=bringup`` channels with R = 0 and a zero noise word. A
-       directed model case from the failing numbers (planned).
+     - The reference model's self-test against a floating-point filter,
+       which is run on its own and is not part of ``make ci`` or sign-off.
+       The engine's unit testbench with a saturating channel.
+       ``+test=bringup`` channels with R = 0, R = Q = 0 and every code at
+       0xFFF. The directed model case from the failing numbers is not
+       built.
    * - S4
      - An extra ``smp_frame`` four samples after the real one starts a
        second update of a channel before the first has written back, which
@@ -164,8 +191,9 @@ S6 those of the second, each with the check that covers it.
      - high
      - A sample whose channel still has an update in flight is rejected and
        counted, with no memory write.
-     - ``+test=ppm`` (extra frame four samples after a real one, rejects
-       counted, later records checked).
+     - ``+test=ppm`` (extra frame four samples after a real one, the
+       second updates of channels 0 to 3 rejected and counted, later
+       records checked against the model).
    * - S5
      - ``rst_n`` rising during an SPI frame releases the frame logic in
        mid-frame. An address bit is taken as the read/write bit and the
@@ -173,8 +201,9 @@ S6 those of the second, each with the check that covers it.
      - medium
      - The core ignores SPI requests until its synchronized copy of
        ``spi_cs_n``, reset low, has been high once.
-     - ``+test=resets`` (``rst_n`` released after each of the first eight
-       bits of a frame whose tail looks like a write, no register changes).
+     - ``+test=resets`` (``rst_n`` released after each of edges 1 to 8 of
+       a frame whose tail forms a write, the read returns 0 and no register
+       changes).
    * - S6
      - With the falling-edge result register after a rising-edge one, the
        last captured bit of every chain is overwritten before it reaches
@@ -183,6 +212,13 @@ S6 those of the second, each with the check that covers it.
      - ``res_clk`` is inverted ``core_clk`` in test mode. Lock-up latches
        join the ``smp_clk`` and ``spi_sclk`` chains to their result
        register.
-     - Scan shift simulation through every chain, extended with a capture
-       that checks the captured bit of each result register at its pin
-       (planned).
+     - ``+test=testmode`` (``res_clk`` is inverted ``core_clk`` while
+       ``test_mode`` is high, and ``core_clk`` / 4 again after it).
+       ``make scan-shift``, whose chains end on their result registers and
+       shift through the lock-up latches with no extra cycle. A shift alone
+       does not show the failing case, and the capture check of each result
+       register's captured bit at its pin is not built.
+
+Four planned checks are not built: the FIFO occupancy assertion (R2), the
+host-write assertion (R4), the directed model case (S3) and the scan capture
+check (S6). Their findings rest on the bench runs and scripts named above.

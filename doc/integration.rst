@@ -12,35 +12,64 @@ die on a board and bring it up.
 Hand-off views
 ==============
 
+The Makefile builds the layout from a clean checkout with the installed tools,
+one stage after another into ``build/sfm_chip/``. A stage runs again only when
+its command or one of its inputs has changed. Not every view of the hand-off
+has a target yet.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 36 20 30
 
    * - View
      - Content
+     - Target
+     - Output
    * - GDS
-     - Final layout of ``sfm_chip`` with seal ring and fill
-   * - LEF
-     - Abstract of the die with its pad pins
-   * - Liberty
-     - Timing model of the die at slow_1p08V_125C, typ_1p20V_25C and
-       fast_1p32V_m40C
+     - Final layout of ``sfm_chip`` with the cell layouts merged, seal ring
+       and fill
+     - ``make gds``
+     - ``6_final.gds``
+   * - DEF
+     - Routed design with fillers, signal ports on Metal5 over the bond pads
+     - ``make final``
+     - ``6_final.def``
    * - Netlist
-     - Routed Verilog netlist, with and without supply pins
+     - Routed Verilog netlist without supply pins. Bond pads, corner cells
+       and fillers carry no logic and are left out
+     - ``make final``
+     - ``6_final.v``
+   * - Netlist with supply pins
+     - Not built, no target writes it
+     -
+     -
    * - SPEF
-     - Extracted parasitics at the max and min RC corners
+     - One nominal extraction by the router, in which each bond pad's plate
+       counts as wire on its port net. The max and min RC extractions are
+       made inside sign-off, and no target writes them as a view
+     - ``make final``
+     - ``6_final.spef``
    * - SDC
-     - Constraints of the func and shift modes
+     - Constraints of the func and shift modes, handed over as written, not
+       built
+     -
+     - ``constraints/common.sdc`` with ``func.sdc`` or ``shift.sdc``
+   * - LEF
+     - Abstract of the die with its pad pins. Not built, no target writes it
+     -
+     -
+   * - Liberty
+     - Timing model of the die at the three corners. Not built, no target
+       writes it
+     -
+     -
 
-The Makefile builds the views from a clean checkout with the installed
-tools.
-The figures that come with them (timing, power, IR drop) are listed in the
+``make gds`` also writes the database that sign-off reads and a picture of
+the routed design. ``make signoff`` builds the GDS, runs the full sign-off and
+then the project's own checks of the layout (floorplan, clock tree, scan
+shift, four-state reset and power), and fails if either part fails. The
+figures that come with the views (timing, power, IR drop) are listed in the
 README against the targets, each with the run that gave it.
-
-.. note::
-
-   **Open.** The make targets and output paths of the views are entered here
-   once the flow writes them.
 
 
 Pad order

@@ -861,7 +861,38 @@ tester holds ``smp_frame`` and ``spi_mosi`` low and ``spi_cs_n`` high.
 ``res_frame`` and ``spi_miso`` are not strobed. ``scan_en`` = 0 with
 ``test_mode`` = 1 is the capture cycle.
 
-In the first placed netlist chains 0 to 13 hold 568 to 578 scan flops each,
-chain 14 holds 213 and chain 15 holds 73. A full load or unload therefore
-takes 578 shift cycles. The lengths of the signed-off netlist replace these
-figures.
+The ``core_clk`` registers are cut into chains by their place on the die, so
+the chain lengths follow placement. The routed netlist of the last scan
+shift simulation (see the Prescott-SFM specification, section Verification
+and sign-off), built before the host-event clock gates, has these chains,
+8,356 scan flops in all:
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chain
+     - Clock
+     - Scan flops
+   * - 0 to 3, 5 to 12
+     - ``core_clk``
+     - 577 each
+   * - 4
+     - ``core_clk``
+     - 578
+   * - 13
+     - ``core_clk``
+     - 568
+   * - 14
+     - ``smp_clk``
+     - 213
+   * - 15
+     - ``spi_sclk``
+     - 73
+
+The chain of 578 is the one that the ``res_clk`` divider register leads, and
+which chain that is moves with placement. The chain list of the build from
+the committed RTL has the same lengths with chain 8 at 578. The lock-up latches of chains 14
+and 15 add no shift cycle. The tester takes the lengths from the chain list
+that the layout writes with the delivered netlist. A full load or unload
+takes as many shift cycles as the longest chain, 578 in the netlist above.

@@ -181,7 +181,9 @@ We keep NUM_MULT = 6, the one nearer the planned 31,000. The count is still
 being cut. Most of the difference sits in ``u_state``, which carries
 the prefetched state and covariance of every update in flight until its
 write-back (about 2,400 registers at eight stages) that the plan did not
-count.
+count. The committed RTL adds five clock gates on registers that load only on
+host events (see `Power`_). Its synthesis in the build of the landing check
+(``make ci``) gives 37,825 cells, 8,356 registers and 121 clock gates.
 
 
 Number formats
@@ -514,10 +516,13 @@ Clocks and crossings
      - Result output registers, falling edge
 
 The divider is a 2-bit counter on ``core_clk`` with ``res_clk`` taken from
-its upper bit. The same counter sets the record grid. The result registers
-load on the falling edge of ``res_clk``, which gives 17.4 ns of data valid
-time before the receiver's rising edge against the 14 ns that the interface
-asks for. The port is timed on its own clock, and ``core_clk`` to ``res_clk``
+its upper bit through the test-mode multiplexer. The multiplexer and the
+clock inverter in front of it are kit cells with fixed names (``u_clk_mux``,
+``u_clk_inv``), because the constraints create ``res_clk`` on the
+multiplexer's output. The same counter sets the record grid. The result
+registers load on the falling edge of ``res_clk``, which gives 17.4 ns of data
+valid time before the receiver's rising edge against the 14 ns that the
+interface asks for. The port is timed on its own clock, and ``core_clk`` to ``res_clk``
 are ordinary paths between related clocks with no exception.
 
 .. list-table:: Crossings
@@ -625,15 +630,89 @@ the clock tree toggles, so the clock is gated in three levels:
 Each SRAM also drops A_MEN for a disabled channel, and the result lines do
 not toggle when no record is sent. Only the grid and slot counters, the θ
 accumulator, the prefetch registers, the result staging and the clock divider
-run ungated in the engine. Clock gates are ``sg13g2_slgcp_1`` with
-their scan enable on ``scan_en``. The extra gating depth adds insertion delay
-to the loop's registers, and its skew is checked against the setup margin
-after clock tree synthesis.
+run ungated in the engine.
 
-The planning estimates are about 72 mW (60 mA) at full load, idle near 7% and
-quarter load near 30% of full load. These are estimates until the power runs
-on the routed netlist give figures from the full-load, quarter-load and idle
-bench runs.
+The periphery has gates of its own on the registers that load only on host
+events. Without them these registers hang on the root of the ``core_clk``
+tree and take every edge in idle.
+
+.. list-table:: Host-event gates
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_ctrl.u_regs.u_settings_gate``
+     - Settings, channel enables and TABLE_VALID, noise staging
+     - A register write, a table or BIST start, the end of a table load, a
+       noise read returning
+   * - ``u_ctrl.u_bist.u_march_gate``
+     - BIST sequencer
+     - A BIST start, BIST running, or its done pulse
+   * - ``u_ctrl.u_request_gate``
+     - Core copy of the SPI request address and data, read data
+     - A pending SPI request
+   * - ``u_sample.u_table_gate``
+     - Table path (word, entry, address, memory word)
+     - A table word taken from the FIFO or held for its memory word
+   * - ``u_sample.u_theta_gate``
+     - θ snapshots of the FIFO entries
+     - An entry becoming visible in the core
+
+In the periphery the FIFO's core side, the synchronizers, the commands,
+sticky status, drop counter and ``irq`` stay ungated. Clock gates are
+``sg13g2_slgcp_1`` with their scan enable on ``scan_en``.
+
+The extra gating depth adds insertion delay, and ``make clock-tree`` reads
+back insertion delay and skew per clock and the setup cost of each kind of
+gate after clock tree synthesis. The run record "Clock tree and the cost of
+gating" finds the largest cost at the stage gates' enables, whose clock pins
+sit about 0.8 ns higher in the tree than the registers behind them.
+
+The power script (``make power``, see `Verification and sign-off`_) measured
+the routed layout at the typical corner, with the router's extraction, before
+and after the host-event gates, as given in the run record "Idle power and the registers on the root
+clock". SRAM and core figures are estimates, because the SRAM Liberty gives
+one typical energy per access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Before
+     - After
+     - Target
+   * - Idle cell power
+     - 7.691 mW
+     - 5.387 mW
+     -
+   * - Full-load cell power
+     - 39.496 mW
+     - 37.604 mW
+     -
+   * - Quarter-load core power (estimate)
+     - 20.766 mW
+     - 18.602 mW
+     -
+   * - Idle cells over full-load cells
+     - 19.5%
+     - 14.3%
+     - 15% at most
+   * - Quarter-load core over full-load core (estimate)
+     - 41.1%
+     - 38.2%
+     - 40% at most
+
+Both ratios now meet their targets. The idle margin is only 0.7 points, and
+most of what is left in idle is the clock buffers ahead of the gates. The
+planning estimates were about 72 mW (60 mA) at full load, idle near 7% and
+quarter load near 30% of full load. The idle estimate left out the clock tree
+ahead of the gates and the registers on its root. Full-load core power on the
+routed layout was 50.6 mW before the host-event gates (an estimate, from the
+same run record), so the drop estimate below, which uses the planning
+current, is on the safe side.
 
 Static IR drop
 --------------
@@ -668,36 +747,52 @@ with its 8,356 registers as scan flops. The core area is then
 (808,375 + 625,938) / 0.52 = 2.758 mm², and the core is 1,456.80 × 1,893.78 µm
 after snapping (aspect 1.300, utilization 0.517 on the scan netlist). This is
 wider than the architecture's estimate of 1,270 to 1,330 µm, because the cell
-count is 37,846 and not 31,000. The outline is fixed at RTL freeze.
+count is 37,846 and not 31,000.
+
+The floorplan stage applies the same rule to every synthesis, so the outline
+is fixed with the RTL. The committed RTL gives 1,456.32 × 1,893.78 µm in the
+build of the landing check, one site narrower, and the die below does not
+change. The figures below use W = 1,456.32 µm.
 
 Macros
 ------
 
 The macros have all signal pins on one long edge, on Metal2, and block Metal1
-to Metal4. Only Metal5 crosses them, horizontally. They are stacked flush with
-the west edge in two groups, with the pin edges of each facing pair towards a
-shared wrapper band of about 100 µm that holds the collars and the address
-and data registers.
+to Metal4. Only Metal5 crosses them, horizontally. They sit at the west edge
+in two groups, with the pin edges of each facing pair towards a shared
+wrapper band of 140 µm that holds the collars and the address and data
+registers.
 
-* Filter memories in the north-west, top to bottom: ``u_cov0`` (pins down),
-  band, ``u_cov1`` (pins up) back to back with ``u_cov2`` (pins down), band,
-  ``u_noise`` (pins up) back to back with ``u_st0`` (pins down), band,
-  ``u_st1`` (pins up). The stack is 6 × 64.36 + 3 × 100 = 686 µm tall.
-* Tables along the south edge: ``u_bes64`` and ``u_bes32`` side by side with
-  pins up, a band, and ``u_harm`` (pins down) above ``u_bes64``. The group is
-  191.34 + 100 + 118.78 = 410 µm tall and 784.48 + 416.64 = 1,201 µm wide.
-  At least 50 µm must stay free at the south-east corner for the south pads'
-  signals and ``core_clk``. Beside ``u_bes32`` there are 255 µm.
+* Filter memories in the north-west, 48 µm from the west core edge, top to
+  bottom: ``u_cov0`` (pins down), band, ``u_cov1`` (pins up) back to back
+  with ``u_cov2`` (pins down), band, ``u_noise`` (pins up) back to back with
+  ``u_st0`` (pins down), band, ``u_st1`` (pins up). The stack is
+  6 × 64.36 + 3 × 140 = 806 µm tall.
+* Tables along the south edge, flush with the west core edge: ``u_bes64``
+  and ``u_bes32`` side by side with pins up and eight sites (3.84 µm) apart,
+  a band, and ``u_harm`` (pins down) above ``u_bes64``. The group is
+  191.34 + 140 + 118.78 = 450 µm tall and 784.48 + 3.84 + 416.64 = 1,205 µm
+  wide. At least 50 µm must stay free at the south-east corner for the south
+  pads' signals and ``core_clk``. Beside ``u_bes32`` there are 251 µm.
 
-The main band between the two groups is H − 686.2 − 410.1 = 797.5 µm tall. It holds ``u_sample`` at its west end near the sample pads,
-``u_model`` above the table band, ``u_array`` in the middle and ``u_state``
-with the result port at its east end near the result pads. The east column
-beside the filter stack is W − 784.48 = 672 µm wide, and all wrapper
-bands open into it. ``u_ctrl`` sits in it above ``u_bes32``, near the SPI
-pads.
+Each wrapper takes about 300 nets out of its pin edge. With bands of 100 µm
+the east mouth of the ``u_st0``/``u_st1`` band overflowed in global routing
+even at the full track capacity, and at 140 µm it clears. Wires from the main
+band into that band go round the west end of ``u_st1``, and without the
+48 µm channel (or with one of 24 µm) they overflowed the gcells at its
+corners. The run record "Global route overflow at the wrapper bands" gives
+the runs. Abutted, ``u_bes64`` and ``u_bes32`` break the kit's well rules
+across the seam, so ``u_bes32`` stands eight sites off.
+
+The main band between the two groups is H − 806.2 − 450.1 = 637.5 µm tall.
+It holds ``u_sample`` at its west end near the sample pads, ``u_model`` above
+the table band, ``u_array`` in the middle and ``u_state`` with the result
+port at its east end near the result pads. The east column beside the filter
+stack is W − 48 − 784.48 = 624 µm wide, and all wrapper bands open into it.
+``u_ctrl`` sits in it above ``u_bes32``, near the SPI pads.
 
 The trim fuse keep-out is a hard placement and routing blockage in the core's
-north-east corner, W/6 by H/6 (242.8 × 315.6 µm), at the top of the east
+north-east corner, W/6 by H/6 (242.7 × 315.6 µm), at the top of the east
 column.
 
 Die and pad ring
@@ -726,7 +821,16 @@ Power grid
 ----------
 
 A core ring of 10 µm TopMetal1 and TopMetal2 rails, 5 µm from the core, joins
-the twelve core supply pads. Inside it, 4 µm TopMetal1 straps run vertically
+the twelve core supply pads. The grid generator straps the ring to the pads'
+core rails on the west and east sides only. In the north and south rows a VDD
+strap would have to cross the pads' VSS rail, which lies nearest the core, so
+every pad there gets two straps of its own: VDD on 12 µm TopMetal2 from the
+outer ring over the VSS rail onto the VDD rail, and VSS on TopMetal1 from the
+inner ring into the VSS rail. Without them the eight north supply pads would
+reach the core only round the corners (run record "Core ring joined to the
+pads on every side"). Sign-off's DRC is the only rule check on these straps.
+
+Inside the ring, 4 µm TopMetal1 straps run vertically
 and 4 µm TopMetal2 straps horizontally, at a pitch of 60 µm per net, with via
 stacks down to the Metal1 followpins at each crossing.
 
@@ -747,7 +851,8 @@ figure.
 
 Signals route on Metal1 to Metal5 and clocks on Metal2 to Metal5. Metal1 to
 Metal5 get tracks on the cells' own grid (0.48 µm vertical, 0.42 µm
-horizontal) from the die origin.
+horizontal) from the die origin. The signal ports are drawn on the Metal5
+plate of their bond pads, so no signal net uses TopMetal1 or TopMetal2.
 
 
 Modes and scan
@@ -782,12 +887,17 @@ synchronizer. Registers are swapped for scan flops after the floorplan and
 stitched by location after a first global placement, and ``scan_en`` is
 buffered as a tree.
 
-The divider register that makes ``res_clk`` leads its chain (chain 5). Next
-to a result register its scan path would race the clock edge that it makes
-itself, and that hold path cannot be repaired. At the first placement chains
-0 to 13 hold 568 to 578 scan flops each, chain 14 holds 213 and chain 15
-holds 73, for 8,356 in all. The only ``core_clk`` registers on a falling edge
-are the 17 result registers, which shift on a rising edge in test mode.
+The divider register that makes ``res_clk`` leads its chain. Next to a
+result register its scan path would race the clock edge that it makes
+itself, and that hold path cannot be repaired. Chains 0 to 13 take the
+``core_clk`` registers by place, so their lengths and the chain that the
+divider register leads follow placement. In the routed netlist of the last
+scan shift simulation, built before the host-event clock gates, twelve
+chains hold 577 scan flops, chain 4 (led by the divider register) 578 and
+chain 13 568, with 213 in chain 14 and 73 in chain 15, for 8,356 in all. The
+build from the committed RTL has the same lengths with chain 8 at 578. The interface lists them (section Test mode). The
+only ``core_clk`` registers on a falling edge are the 17 result registers,
+which shift on a rising edge in test mode.
 
 In test mode ``res_clk`` is inverted ``core_clk``, so the result registers,
 which load on the falling edge of ``res_clk``, shift on the rising edge of
@@ -800,67 +910,229 @@ Verification and sign-off
 =========================
 
 A bit-accurate reference model in Python is written from this page and the
-interface. It generates the test vectors in ``tests/cases/``. The
-self-checking testbench is written from the interface by someone other than
-the RTL's author. It runs in the simulator and in Verilator, and each run
-that carries samples prints ``FIGURE latency_cycles``. The full-load run also
-prints ``FIGURE cycles_per_update`` and gives the activity for the power runs.
+interface. It generates the test vectors in ``tests/cases/``, and its
+self-test tracks four channels against a floating-point filter. The
+self-checking testbench is written from the interface, independently of the
+RTL, and drives and checks only the pins of ``sfm_chip``. It runs in the
+simulator and in Verilator. Sign-off runs all twelve runs below, each
+chosen with ``+test=NAME``.
 
-.. list-table:: Bench runs (``+test=NAME``)
+.. list-table:: Bench runs
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 86
 
    * - Run
      - Content
    * - workload
-     - All 64 channels, sustained. Gives the throughput and the full-load
+     - All 64 channels, sustained for 14 sweeps, with the DROP interrupt
+       enabled and never raised. Gives the throughput and the full-load
        activity
    * - quarter
      - Channels 0 to 15, ended by a table load while they run
    * - idle
-     - All channels off, SPI traffic and ``mod_sync`` only
+     - All channels off, samples, SPI reads and noise transfers. No record
+       may appear
    * - bringup
-     - Reset, table load and noise writes with all channels off, enables,
-       a restart, a noise change while running, extreme noise words
+     - A table load restarted by a second command, noise writes and ignored
+       enables with all channels off, the TABLE_DONE interrupt, then 16
+       channels with R = 0, R = Q = 0, every code at 0xFFF, a large offset
+       and clipping. One channel enabled late, one disabled and restarted,
+       one given new noise while running
    * - resets
-     - Each reset alone and together at its minimum length, in every bit of
-       a frame and every cycle of a sample crossing, in mid-traffic, with an
-       access right after each
+     - Starts from random register contents. First frame 100 ns after
+       ``rst_n``, a frame 10 ns after it with no effect, ``rst_n`` released
+       after each of edges 1 to 8 of a frame whose tail is a write,
+       ``rst_n`` at each of edges 1 to 27, ``spi_cs_n`` aborts, both resets
+       together, ``rst_n`` in each core cycle after a sample capture and in
+       mid-traffic at its minimum length, each followed by an access
    * - spi
-     - Reset values, access types, unlisted addresses, write then read at
-       once over swept core phases, long and short frames
+     - Reset value of all 128 addresses, write and immediate read of every
+       read-write register over 13 core phases, read-only and write-only
+       behaviour, unlisted addresses, noise words through the staging
+       registers, frames of 32, 23, 34 and 15 edges. Then five rounds that
+       write all 15 read-write registers before reading any back (0x0000,
+       0xFFFF, 0x5555, 0xAAAA and a value per address), and 0x0000 into all
    * - bist
-     - BIST from idle and while channels run, commands ignored during BIST
+     - BIST from reset with commands ignored meanwhile, the BIST_DONE
+       interrupt, a table load with BIST ignored and a restart at word 1000,
+       then BIST while 8 channels run
    * - phase
-     - The workload vectors at a random slot and ``smp_clk`` phase, with
-       phase wander
+     - The workload vectors with ``rst_n`` at slot phase 5, a random
+       ``smp_clk`` phase and wander steps of 8 ns to 48 ns peak to peak, no
+       drop
    * - ppm
-     - ``smp_clk`` fast and slow, a missing and an extra frame
+     - ``smp_clk`` 4,000 ppm fast for 9 sweeps and then slow, a missing
+       frame, an extra frame four samples after a real one. DROP_COUNT must
+       equal the lost samples
    * - clocks
-     - ``smp_clk`` started before ``core_clk``, ``core_clk`` paused in
-       traffic
+     - ``smp_clk`` 1.5 µs ahead of ``core_clk`` with ``rst_n`` low,
+       ``core_clk`` stopped for 3 µs in traffic
+   * - testmode
+     - Power-up with ``test_mode`` = 1, ``res_clk`` compared with inverted
+       ``core_clk`` for 32 cycles, then ``test_mode`` = 0 and a reset, after
+       which ``res_clk`` is ``core_clk`` / 4 under the usual checks
+   * - races
+     - All channels off, single drops from shortened ``smp_clk`` periods, a
+       W1C of DROP and a CLEAR_DROPS each swept across a drop in 24 steps of
+       half a core cycle, and a table load that sees no frame for 4,160
+       samples and must stay busy
+
+Every run checks every output in every cycle. Records are matched to the
+captured samples by channel, in sample order, and each displacement must
+equal the model's. A record later than 96 core cycles fails the run, and a
+sample of an enabled channel with no record after 99 cycles counts as lost,
+which fails every run but ppm and clocks. ``res_data`` and ``res_frame``
+may change only on a falling ``res_clk`` edge or when ``rst_n`` falls.
+``spi_miso`` may be high only from edge 11 to edge 27 of a read, and ``irq``
+must agree with every STATUS read. Every enable change is placed so that no
+sample of its channel falls in the 600 ns window of the interface.
+
+``rst_n`` is released at slot phases 0 to 7 over the runs, and ppm drifts
+through all of them. The bench gives ``rst_n`` and ``spi_cs_n`` an edge at
+power-up, so that a random start state always meets the asynchronous resets,
+and the RTL's assertions are checked at the clock edge, after reset has
+acted. Each run with records prints ``FIGURE latency_cycles``, and the
+workload run also ``FIGURE cycles_per_update``. The workload, quarter and idle
+runs print the start and end of their sustained window for the power runs.
+
+The modulation phase is checked with THETA_STEP = 2\ :sup:`21`, so that the
+harmonic address moves once every 8 core cycles, THETA_OFFSET = 256 and a
+``mod_sync`` edge every 167 samples. Sample g then uses harmonic address
+((g − 1) mod 167) + 1, with a cycle of margin on each side, and the RTL
+passes with THETA_OFFSET from 192 to 416. The ppm and clocks runs use
+THETA_STEP = 0 and THETA_OFFSET = 0x2A00 (address 42).
+
+The bench does not cover DROP_COUNT saturation, which needs 65,535 drops
+(about 12 s of simulation at one drop per slot), nor BIST_FAIL and a non-zero
+BIST_RESULT, because no pin can make a memory fail. A frame that starts
+between 10 ns and 100 ns after ``rst_n`` is tested at 10 ns only.
+
+Mutants
+-------
+
+Sign-off's mutant check draws mutants, single changes of the RTL, and runs
+the twelve bench runs against each of them. A draw of 30 over all
+modules must have 26 caught, and a draw of 20 in the control logic 14. The
+last mutant check, in the landing check on the RTL with the host-event gates,
+caught 27 of 30 and 17 of 20. No pin can show the first five survivors
+below. The sixth is caught by the committed testbench but not yet by the
+mutant check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Draw
+     - Mutant
+     - Why it survives
+   * - All
+     - ``u_harm`` A_BIST_REN stuck at 1
+     - During a BIST write the macro also writes through to its output. The
+       wrapper loads its read register only in the cycle after a read, and
+       every later read reloads the output, so the value is never used.
+   * - All
+     - ``u_bes32`` A_ADDR bit 4 inverted
+     - The table load writes and the engine reads through the same pins, so
+       the rows are only permuted. BIST uses its own address pins.
+   * - All
+     - ``model_unit`` constant in ``depth_index < 0``
+     - Both arms give address 0 for index 0, so the mutant is equivalent.
+   * - Control
+     - ``u_harm`` collar ``bist_op[0]`` stuck at 1
+     - The write and the compare take the same background, so BIST still
+       passes, and the next table load rewrites the contents.
+   * - Control
+     - ``bist_controller`` DRAIN case match inverted
+     - It changes BIST_RESULT only when a memory fails, and no pin makes a
+       memory fail.
+   * - Control
+     - ``sample_port`` ``table_entry[16]`` stuck at 1
+     - A table load then starts without its frame. The mutant check ran on
+       the testbench before the last step of races (a load that sees no
+       frame) was added. Against that step, on a copy of the RTL with this
+       mutant, races fails because STATUS shows TABLE_VALID and TABLE_DONE
+       where TABLE_BUSY is expected. The mutant check has not been run
+       again on the committed testbench, so 17 of 20 stays its figure.
+
+Sign-off
+--------
 
 Sign-off covers one level, ``sfm_chip``, laid out flat. The sign-off command
 checks the testbench on the RTL and netlists with coverage and mutants,
 equivalence, clock-domain crossings, setup and hold in both modes at the
 slow and fast corners with extracted parasitics and 5% OCV, port budgets,
 slew, capacitance and fanout, placement, routing, antennas, the power grid
-and static IR drop, and DRC and LVS. The corners are slow_1p08V_125C (max
-RC), typ_1p20V_25C and fast_1p32V_m40C (min RC). The SRAMs' fast view is
-characterized at 1.32 V and −55 °C, not −40 °C. It is the nearest view, so the
-fast corner uses it as it is, and macro figures at that corner carry that
-difference.
+and static IR drop, and DRC and LVS. Its goals hold the workload to 8 cycles
+per update and every run to 96 cycles of latency. The corners are
+slow_1p08V_125C (max RC), typ_1p20V_25C and fast_1p32V_m40C (min RC). The
+SRAMs' fast view is characterized at 1.32 V and −55 °C, not −40 °C. It is the
+nearest view, so the fast corner uses it as it is, and macro figures at that
+corner carry that difference.
 
-The project's own scripts cover the rest:
+The landing check (``make ci``) runs the RTL part of sign-off (design
+description, testbench and mutants), synthesis, floorplan and placement, the
+floorplan and log checks, equivalence of the placed netlist with the RTL and
+sign-off's early checks on the placed design.
 
-* a scan shift simulation through every chain, which also recovers each
-  chain's length and its last register,
-* a four-state reset simulation in which no control output is unknown after
-  reset,
-* a floorplan check of utilization, aspect ratio, keep-out, pin sides,
-  supply pads per side, macro orientation, chains and routing layers,
-* the idle, quarter-load and full-load power figures from bench activity on
-  the routed netlist.
+The project's own scripts cover the rest. ``make signoff`` runs the
+floorplan, clock tree, scan shift, reset and power checks after sign-off,
+whatever its verdict, and ``make ci`` the floorplan and log checks and
+equivalence. The clock tree, scan shift, reset and power scripts were each
+seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Check
+   * - ``make check-floorplan``
+     - Utilization, aspect ratio, keep-out, pin sides, supply pads per side,
+       macro places and orientation, scan chains and routing layers of the
+       placed design
+   * - ``make check-log``
+     - The floorplan and placement logs hold no unconstrained endpoint,
+       unmatched constraint, illegal macro, unconnected supply or error
+   * - ``make equiv``
+     - The RTL equals the synthesized netlist, and that the placed one,
+       with ``scan_en`` at 0
+   * - ``make clock-tree``
+     - Insertion delay and skew per clock, and the setup cost of each kind
+       of clock gate
+   * - ``make scan-shift``
+     - With ``test_mode`` and ``scan_en`` high and the netlist started at X,
+       each chain shifts a pseudo-random pattern of 1,280 bits from
+       ``smp_data[k]`` to ``res_data[k]``. Exactly one length must match
+       every bit, it must equal the chain list's length, the lengths must
+       add up to the scan flop count, and the register behind each
+       ``res_data`` pad must be the chain's last
+   * - ``make reset-x``
+     - On the RTL, the synthesized and the routed netlist, started at X with
+       ``rst_n`` at X: a 200 ns reset, a read of ID, a second reset in the
+       middle of a read frame, then a read of STATUS. Every control output
+       (``res_clk``, ``res_frame``, ``res_data``, ``spi_miso``, ``irq``)
+       must be 0 or 1 from 1 ns after ``rst_n`` first falls to the end
+   * - ``make power``
+     - Activity of the idle, quarter and workload runs over their sustained
+       window on the routed netlist, then power at the typical corner with
+       its parasitics. Fails when a ratio misses its target
+
+The scan shift and four-state reset simulations last ran on routed layouts
+built before the host-event clock gates, where they passed. They have not yet
+run on the layout of the committed RTL. ``make signoff`` runs them there.
+
+The gate-level runs give every flip-flop 0.1 ns from clock to output, so
+that a register behind a clock gate or buffer does not take its neighbour's
+new value on the same edge, but keep zero delay on the ``res_clk`` divider,
+the result registers, ``spi_miso`` and ``irq``, whose edges the bench checks
+exactly. The power runs start every register from a random value, as in
+silicon, because an X that idle never overwrites would hide every toggle
+behind it. The SRAM Liberty puts each access's energy on A_CLK under a
+condition that the analysis weights by its duty over the run, which
+undercounts a gated SRAM clock about nine times. A second top therefore counts
+each macro's rising A_CLK edges by access type, and the SRAM figure is the
+report's SRAM part with the SRAM clock pins at zero activity plus the counted
+accesses at their Liberty energy.
 
 Output pads and board load
 --------------------------
@@ -869,7 +1141,13 @@ The 16 mA output pad's own Liberty limit is 2.1 pF at the slow corner, while
 the board load is 10 pF and the pad's delay tables reach 15 pF. The pads'
 outside pins are therefore listed as macro pins in the sign-off configuration,
 held to the tables' range, and the pad delay at 10 pF (about 4.3 ns at the
-slow corner) is part of each port budget.
+slow corner) is part of each port budget. Every port sits on a pad, so its
+budget counts from the clock's edge at the clock pin, where the board and the
+tester see it, and not from the registers' clock. The minimum input delay of
+0 ns at the pin then reaches registers whose clock comes 1 to 3 ns later, so
+the repair stage after routing runs once with the func constraints and once
+with the shift constraints, to give the scan inputs their hold delay (run
+record "Port budgets at the pins and hold in shift mode").
 
 
 Changes from the architecture
@@ -912,6 +1190,14 @@ Changes from the architecture
    * - Three clock gates per SRAM wrapper instead of one
      - One gate cannot serve the macro edge and the read register edge
        without reloading the read data from a stale macro output.
+   * - Clock gates on the registers that load only on host events, besides
+       the three levels of the plan
+     - The first routed layout drew 19.5% of full-load cell power in idle,
+       because about 520 such registers took every ``core_clk`` edge.
+   * - Wrapper bands of 140 µm instead of 100 µm, the filter stack 48 µm
+       from the west core edge, ``u_bes32`` eight sites from ``u_bes64``
+     - Global routing overflowed at the band mouths and the corners of
+       ``u_st1``, and the abutted table macros broke the well rules.
    * - The table word counter and the lock-up latches at the chain ends are
        new
      - The word counter runs in the core on the FIFO output, so the table
