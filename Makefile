@@ -19,7 +19,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 CONSTRAINTS = constraints/common.sdc $(SDC_FILE)
 LAYOUT_SETUP = flow/setup.tcl flow/report.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route final picture check check-floorplan check-log equiv early ci function clean FORCE
+.PHONY: all synth floorplan place cts route final picture check check-floorplan check-log equiv early ci function clean FORCE views
 
 all: place picture
 
@@ -172,3 +172,10 @@ power: $(VERIFY_DEPENDS)
 	$(PYTHON) scripts/power_figures.py --dir $(VERIFY_DIR)/power --database $(BUILD_DIR)/$(VERIFY_STAGE).odb \
 	    --netlist $(VERIFY_NETLIST) --parasitics $(if $(filter 6_final,$(VERIFY_STAGE)),extracted,estimated) \
 	    --sram-lib-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --out $(BUILD_DIR)/power_figures.txt
+
+# hand-off views: an abstract LEF and a timing model for each corner, one session a corner
+views: $(BUILD_DIR)/6_final.ok
+	@mkdir -p $(BUILD_DIR)/logs
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done

@@ -55,14 +55,16 @@ has a target yet.
      -
      - ``constraints/common.sdc`` with ``func.sdc`` or ``shift.sdc``
    * - LEF
-     - Abstract of the die with its pad pins. Not built, no target writes it
-     -
-     -
+     - Abstract of the die with its pad pins
+     - ``make views``
+     - ``views/sfm_chip.lef``
    * - Liberty
-     - Timing model of the die at the three corners. Not built, no target
-       writes it
-     -
-     -
+     - Timing model of the die at each of the three corners, each written in
+       a session with only that corner's libraries loaded and timed on the
+       nominal extraction. Exceptions with ``-through`` or ``-to`` are left
+       out of the model, so it may be tighter than the die
+     - ``make views``
+     - ``views/sfm_chip_CORNER.lib``
 
 ``make gds`` also writes the database that sign-off reads and a picture of
 the routed design. ``make signoff`` builds the GDS, runs the full sign-off and

@@ -12,5 +12,7 @@ foreach macro {64x64 512x64 512x32 256x64} {
 read_def $::env(PICTURE_DEF)
 
 # The supply nets are left out, so that the placed cells show.
-save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution 2.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)
