@@ -29,11 +29,11 @@ DRAWING = 0
 FILLER = 22
 NOFILL = 23
 METAL_FILL = {
-    "Metal1": (8, 5.0, 1.2, 0.5),
-    "Metal2": (10, 5.0, 1.2, 0.5),
-    "Metal3": (30, 5.0, 1.2, 0.5),
-    "Metal4": (50, 5.0, 1.2, 0.5),
-    "Metal5": (67, 5.0, 1.2, 0.5),
+    "Metal1": (8, 5.0, 1.2, 0.45),
+    "Metal2": (10, 5.0, 1.2, 0.45),
+    "Metal3": (30, 5.0, 1.2, 0.45),
+    "Metal4": (50, 5.0, 1.2, 0.45),
+    "Metal5": (67, 5.0, 1.2, 0.45),
     "TopMetal1": (126, 8.0, 3.0, 3.2),
     "TopMetal2": (134, 8.0, 3.0, 3.2),
 }
@@ -41,8 +41,8 @@ METAL_FILL = {
 # Narrow tiles along each layer's routing direction then take the gaps between routed wires.
 NARROW_TILE = {"Metal1": (4.0, 1.0), "Metal2": (1.0, 4.0), "Metal3": (4.0, 1.0), "Metal4": (1.0, 4.0),
                "Metal5": (4.0, 1.0)}
-NARROW_SPACE = 0.5
-SQUARE_TILE = 0.8
+NARROW_SPACE = 0.45
+SQUARE_TILE = 1.0
 
 # Activ and GatPoly fill goes only where no cell stands, since it must keep 1 um from NWell and
 # 1.1 um from contacts and gates (AFil.c, AFil.d, GFil.d, GFil.e). A tile of each, side by side,
@@ -164,8 +164,8 @@ def fill(arguments):
             cell = tile_cell(layout, f"fill_{name}_narrow", layout.layer(layer, FILLER), width, height)
             fill_layer(top, gaps, cell, width, height, NARROW_SPACE)
 
-            # Square tiles last, between the via pads of the cell rows, where the core's
-            # 800 um windows need them to reach 25% (MFil.h).
+            # Square tiles of the least filler width (1 um, MnFil.a1) last, between the via pads
+            # of the cell rows, where the core's 800 um windows need them to reach 25% (MFil.h).
             placed = db.Region(top.begin_shapes_rec(layout.layer(layer, FILLER)))
             gaps = free - placed.sized(round(NARROW_SPACE / dbu))
             cell = tile_cell(layout, f"fill_{name}_square", layout.layer(layer, FILLER), SQUARE_TILE, SQUARE_TILE)
@@ -198,7 +198,7 @@ def fill(arguments):
         cell.delete()
 
     # The fill places each piece's tiles to suit the piece, off the 5 nm grid. Moving them down
-    # onto it takes under 5 nm of the spaces, which keep 80 nm over the rules.
+    # onto it takes under 5 nm of the spaces, which keep 30 nm over the rules.
     for instance in [instance for instance in top.each_inst() if layout.cell(instance.cell_index).name.startswith("fill_")]:
         array = instance.cell_inst
         shift = array.trans.disp
