@@ -15,8 +15,13 @@ trial, timed on its own SPEF            6_final        -0.172    n/a      -0.148
 140 um bands, 24 um channel             6_final        +0.312    0        +0.053           0           0     941,131      route-overflow
 same, north and south pad straps        5_global_route n/a       n/a      n/a              22 edges    n/a   n/a          route-overflow, pad-straps
 48 um channel, repair stage             6_final        +0.164    0        +0.100           0           0     943,827      extracted-timing
-pin-edge port budgets, shift repair     6_final        -0.047    -0.05    +0.075           0           0     see below    sdc-ports
+pin-edge port budgets, shift repair     6_final        -0.047    -0.05    +0.075 (ideal)   0           0     940,902      sdc-ports
+propagated clocks, pad straps in slots  6_final        +0.692    0        +0.096           0           0     954,989      signoff
+freeze RTL (44ed201), signoff-3         6_final        +0.610    0        +0.067           0           0     952,760      signoff, idle-power
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
-The WNS of the last two rows is the flow's own extraction. Its worst paths are the ``rst_n``
-bound, which that extraction reads about 2 ns slower than sign-off does (see the tools' notes).
+The last row's WNS and hold are signoff-3's (func, slow setup and fast hold). The WNS of the two rows above it is the flow's own extraction. The second to last was timed with
+ideal clocks behind the tree (a fault of that build, see the sign-off record), and its worst
+paths are the ``rst_n`` bound. The last row is the layout of signoff-2: its sign-off figures
+are in ``signoff.rst`` (func setup +0.630 ns slow, hold +0.070 ns fast), with 0 router
+violations and a clean LVS.

@@ -2,48 +2,51 @@ Clock tree and the cost of gating
 =================================
 
 The tree is built on the placed design with sink clusters of at most eight registers (the
-kit's fanout limit), clusters at most 60 um across and a skew bound of 0.3 ns. The core clock
+kit's fanout limit), clusters at most 60 um across and a skew bound of 0.3 ns. The tree
+builder's own figure for core_clk is 2.64 to 2.93 ns of latency, 290 ps of skew and at most
+85 ps of slew at a register. The core clock
 has three levels of gating in the RTL: a gate per unit near the root, a gate per pipeline stage
 group, and gates per SRAM wrapper for its macro, its input registers and its read registers.
 ``scripts/clock_tree.py`` (``make clock-tree``) reads the clock stage's sink table and its
 setup paths with both clock paths written out, and reports the figures below.
 
-Insertion delay and skew (final run, clock tree stage, placement wires):
+Insertion delay and skew of the final build (the layout of signoff-2, clock tree stage,
+placement wires):
 
 ========= ====== ================== =============== ================== ================
 Clock     Sinks  Late insertion     Late skew (ns)  Early insertion    Early skew (ns)
                  slow corner (ns)                   fast corner (ns)
 ========= ====== ================== =============== ================== ================
-core_clk  8,064  3.073 to 3.321     0.248           1.381 to 1.521     0.140
-res_clk   17     5.326 to 5.385     0.059           2.206 to 2.235     0.029
-smp_clk   213    1.034 to 1.112     0.078           0.382 to 0.446     0.064
-spi_sclk  73     1.639 to 1.702     0.063           0.695 to 0.721     0.026
+core_clk  8,064  2.780 to 3.086     0.306           1.139 to 1.311     0.172
+res_clk   17     5.203 to 5.281     0.078           2.081 to 2.127     0.046
+smp_clk   213    1.031 to 1.119     0.088           0.387 to 0.442     0.055
+spi_sclk  73     1.558 to 1.604     0.046           0.686 to 0.705     0.019
 ========= ====== ================== =============== ================== ================
 
-The tree of core_clk has 14 levels. The result registers' clock is the core clock divided by
+The tree of core_clk has 15 levels. The result registers' clock is the core clock divided by
 four, taken from the falling edge, so their insertion counts from that edge and includes the
 divider register and the test-mode mux.
 
-Registers by the gates above them (core_clk): 941 free, 198 behind a unit gate only, 1,158
+Registers by the gates above them (core_clk): 427 free, 198 behind a unit gate only, 1,672
 behind a stage group gate only, 4,002 behind a unit gate and a stage group gate, and 1,765
-behind an SRAM wrapper's gate. The tree balances all five branches to within 0.11 ns of mean
-insertion, so the depth of gating itself costs little skew.
+behind an SRAM wrapper's gate. The tree balances all five branches to within 0.01 ns of mean
+insertion, so the depth of gating itself costs no skew on average.
 
 Where gating costs setup margin, among the 300 worst setup paths within 1 ns of the worst
-(0.770 ns)::
+(0.980 ns)::
 
-    core_clk  stage  -> unit > stage         139 paths  worst 0.810  mean skew +0.173  largest +0.220
-    core_clk  stage  -> stage                102 paths  worst 0.770  mean skew +0.085  largest +0.200
-    core_clk  root   -> enable of stage gate   2 paths  worst 1.030  mean skew +0.800  largest +0.830
-    core_clk  sram   -> sram                  20 paths  worst 0.870  mean skew -0.124
+    core_clk  stage        -> unit > stage    83 paths  worst 0.990  mean skew +0.190  largest +0.280
+    core_clk  unit > stage -> stage           15 paths  worst 1.100  mean skew +0.209  largest +0.260
+    core_clk  stage        -> stage          101 paths  worst 0.980  mean skew +0.070  largest +0.170
+    core_clk  sram         -> sram            57 paths  worst 1.000  mean skew -0.079
 
-The largest cost is at the clock gates' enables. A stage group gate samples its enable on its
-own clock pin, which sits about 0.8 ns higher in the tree than the registers behind it, so the
-enable logic (the sequencer's slot phase into each multiplier's gate) loses 0.8 ns of the
-period. These paths still meet by 1.03 ns. The second cost is between stage groups. Paths from
-a stage group that hangs straight off the root into one behind a unit gate lose about 0.17 ns,
-because the tree clocks the deeper branch slightly early. The SRAM paths gain 0.12 ns, since
-the macro clock comes late through its own gate.
+Between stage groups the tree costs about 0.2 ns, on 144 paths up to 0.28 ns, most where one
+side hangs off a unit gate and the other off the root. Inside one stage group it costs 0.07 ns,
+and the SRAM paths gain 0.08 ns, since the macro clock comes late through its own gate. In the
+build before (48 um channel, first repair stage), two paths into the stage group gates of the
+multipliers also came within the window. A gate samples its enable on its own clock pin, about
+0.8 ns higher in the tree than its registers, so those paths (the sequencer's slot phase into
+each multiplier's gate) lost 0.83 ns. They met by 1.03 ns.
 
 Seen to fail: with a sink table cut short in the middle of a line the script stops with
 ``clock tree: bad_sinks.txt:32: expected 7 fields, found 3`` and exit code 1.

@@ -37,8 +37,12 @@ Stage (flow's extraction)         setup WNS    setup TNS    hold WNS     hold WN
 6_final, functional               -0.047       -0.05        +0.075       +0.214
 ================================= ============ ============ ============ ============
 
-Every failing path in this table starts at ``rst_n`` and ends on a reset pin (the recovery
-check under the 8.695 ns bound). The flow's extraction puts 2.14 ns on the port itself, the
+These figures are not to be trusted. With the sign-off helper gone from the SDC, the stages
+behind the clock tree read the constraints again and left every clock ideal, and the build
+went to signoff-1 that way, where hold in shift mode failed at the chain heads by 2.55 ns
+(see the sign-off record). Every failing path in this table starts at ``rst_n`` and ends on a
+reset pin (the recovery check under the 8.695 ns bound). The flow's extraction puts 2.14 ns on the port itself, the
 board driver charging the bond pad plate, which sign-off's extraction does not see. In shift
 mode the test-mode bypass of the reset synchronizers sends ``rst_n`` to every register, so the
-path is longer there. Sign-off decides these paths (see its record).
+path is longer there. With propagated clocks and the port nets at their pin loads, the final
+build meets it in both modes (sign-off record).

@@ -63,6 +63,9 @@ reason = "The layout swaps every flip-flop for its scan twin and stitches sixtee
 # The core ring is joined to the pad ring's supply rails by TopMetal2 straps on the west and
 # east sides. Each core supply pad feeds the grid at the pad end of the nearest strap of its net.
 [power]
+# the sustained full-load window of the workload run, which the testbench prints
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
 sources.VDD = [["TopMetal2", 282.0, 1624.995], ["TopMetal2", 282.0, 2261.995], ["TopMetal2", 1935.0, 2261.995], ["TopMetal2", 282.0, 441.995]]
 sources.VSS = [["TopMetal2", 302.0, 1196.655], ["TopMetal2", 302.0, 2197.655], ["TopMetal2", 1915.0, 2197.655], ["TopMetal2", 1915.0, 394.445]]
 

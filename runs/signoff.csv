@@ -1,0 +1,18 @@
+name,figure,value
+sfm_chip,bench_cycles_per_update,8
+sfm_chip,bench_latency_cycles,67
+sfm_chip,bench_sustained_end_ns,355122
+sfm_chip,bench_sustained_start_ns,307126
+sfm_chip,cell_area_um2,952761
+sfm_chip,core_area_um2,2.75886e+06
+sfm_chip,die_area_um2,5.88392e+06
+sfm_chip,excepted_endpoints,2345
+sfm_chip,exceptions,33
+sfm_chip,hold_slack_ns,0.067111
+sfm_chip,max_delays_ns,146.95
+sfm_chip,period_ns,8.695
+sfm_chip,power_mw,18.4328
+sfm_chip,setup_slack_ns,0.165837
+sfm_chip,synth_cells,37773
+sfm_chip,timed_endpoints,36596
+sfm_chip,wire_length_um,3.74334e+06
