@@ -37,7 +37,7 @@ Stage (flow's extraction)         setup WNS    setup TNS    hold WNS     hold WN
 6_final, functional               -0.047       -0.05        +0.075       +0.214
 ================================= ============ ============ ============ ============
 
-These figures are not to be trusted. With the sign-off helper gone from the SDC, the stages
+These figures are not to be trusted. With the sign-off SDC procedures gone from the SDC, the stages
 behind the clock tree read the constraints again and left every clock ideal, and the build
 went to signoff-1 that way, where hold in shift mode failed at the chain heads by 2.55 ns
 (see the sign-off record). Every failing path in this table starts at ``rst_n`` and ends on a

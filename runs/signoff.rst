@@ -21,7 +21,7 @@ Causes and fixes, each in the layout scripts:
 
 * Hold in shift mode at the 15 chain heads. The stages behind the clock tree read the SDC
   again, which no longer set the clocks propagated once the port budgets stopped using the
-  sign-off helper, so routing and repair timed ideal clocks. The router's extraction also put
+  sign-off SDC procedures, so routing and repair timed ideal clocks. The router's extraction also put
   the bond pad's plate on each port net, which hid 2 ns of hold at the scan inputs. Every
   stage behind the tree now propagates its clocks, the port nets are timed at their pin loads,
   and the repair stage runs in shift mode too.
