@@ -115,3 +115,8 @@ routed, clock skew 0.638 ns and port skew 0.183 ns, and power 18.4 mW averaged o
 whole workload run, most of which is the table load. The IR figure of this run (0.92 mV,
 0.077%) rests on that average, so the configuration now takes the run's sustained full-load
 window for power and drop.
+
+The DRC of the final GDS then finished: the 1 um fill squares cleared every filler-width
+rule, and only the density of two 800 um windows remains (M2Fil.h at (1200, 1200) and
+(1200, 1600) um, M3Fil.h at (1200, 1200) um). Power and drop ran again on the workload's
+sustained window: 63.9 mW, and a worst static drop of 3.24 mV (0.27%) against 1.6%.

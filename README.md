@@ -31,15 +31,15 @@ name the run that gave them; the run records are in `runs/`.
 | Scan shift at 25 MHz | shift setup WNS +0.166 ns, hold +0.067 ns | signoff-3 |
 | Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner | signoff-3 |
 | Utilization 52% at RTL freeze, core 1.3 times taller than wide | 52.0% by the synthesis count with every register as a scan flop (51.7% by the floorplan check's own count), core 1456.80 x 1893.78 um (aspect 1.300), die 2217 x 2654 um | layout of signoff-3, floorplan check |
-| Static IR drop at most 2% per rail at 1.25 times full load (1.6% at full load) | 0.92 mV (0.077%) on VDD at the whole-run average power of 18.4 mW; the sustained-window figure is open (below) | signoff-3 |
+| Static IR drop at most 2% per rail at 1.25 times full load (1.6% at full load) | 3.24 mV (0.27%) worst rail at 63.9 mW, the workload's sustained full-load window (pads included) | signoff-3 power and IR run |
 | Idle standard-cell power at most 15% of full load | 14.3% (5.387 of 37.604 mW) | power script on the routed layout, runs/idle-power.rst |
 | Quarter-load core power at most 40% of full load | 38.2% (18.602 of 48.690 mW), an estimate (typical-only SRAM energy) | same |
 | At most 96 core cycles from sample capture to result | 82 worst over all testbench runs, 67 at full load | testbench, signoff bench check |
 | One update every 8 cycles (14.375 M updates/s) | 8.00 cycles per update at full load | testbench workload run |
 | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes (no signal above Metal5, no violation) | signoff-3 |
 | Fuse keep-out in the north-east corner, one sixth of each side | 242.7 x 315.6 um, blocked for placement and Metal1 to Metal5 | floorplan check |
-| DRC (no waiver) and LVS | LVS passes (27 of 27); DRC of the final GDS not finished, pending | signoff-3 |
-| Cells, planned about 31,000 | 37,871 at synthesis (22% over), 51,989 after scan, tree and repair | synthesis, final stage |
+| DRC (no waiver) and LVS | LVS passes (27 of 27); DRC fails only on Metal2 and Metal3 fill density in the core's densest 800 um windows (pending) | signoff-3 |
+| Cells, planned about 31,000 | 37,773 at synthesis (22% over), 51,989 after scan, tree and repair | synthesis, final stage |
 
 The cell count is over the plan because the engine carries the prefetched
 state and covariance of every update in flight (about 2,900 registers that the
@@ -48,26 +48,21 @@ plan did not count). NUM_MULT is 6, the size nearer the plan (43,567 cells at
 
 ### What is open
 
-- DRC of the final GDS (1 um fill squares) had not finished when these figures
-  were taken. The previous GDS failed only on fill: squares under the least
-  filler width, since widened, and one 800 um window at the core's centre below
-  25% Metal2 density (22.9%) and at the limit for Metal3. Listed in
-  `signoff/pending`.
+- DRC of the final GDS fails only on fill density: two 800 um windows in the
+  core's densest logic stay under 25% of Metal2, and one under 25% of Metal3.
+  Routing and the via pads of the cell rows leave no room there for tiles of
+  the least filler width. Listed in `signoff/pending`.
 - The sign-off command's `rtl` check (netlist against RTL) gave no verdict in 55
   minutes and was left out of the later runs. Equivalence of the final netlist
   with the synthesized one passes, and `make equiv` proves the placed netlist
   equal to the RTL. Listed in `signoff/pending`.
-- The static IR figure of signoff-3 rests on the power averaged over the whole
-  workload run (18.4 mW), most of it table load. The configuration now takes the
-  sustained full-load window; that run had not finished at landing. The
-  project's own power script puts full-load core power at 48.7 mW, so the drop
-  at that power is expected near 4 mV against the 19.2 mV limit, an estimate.
-- `runs/signoff.csv` was recorded by signoff-3 before the power window changed,
-  so the record check will see the new power figure move.
+- `runs/signoff.csv` was recorded by signoff-3 before the power window changed
+  to the sustained window (18.4 mW then, 63.9 mW now), so the record check will
+  see the power figure move until it is recorded again.
 - Scan shift and the four-state reset simulation last ran on the layout before
   the final clock gates (both passed there). The review table in
   `doc/design_review.rst` lists four planned checks that are not built.
-- Coverage and mutants: 90% lines and branches pass; mutants 27 of 30 and 18 of
+- Coverage passes (90% of lines and branches required); mutants 27 of 30 and 18 of
   20 (three survivors in all modules cannot be reached from the pins, see the
   specification's test plan).
 
