@@ -119,6 +119,10 @@ max = 8.0
 figure = "bench_max_latency_cycles"
 max = 96
 
+[[goal]]
+figure = "die_area_um2"
+max = 5884000
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
