@@ -106,7 +106,7 @@ clock-tree: $(BUILD_DIR)/4_cts.ok
 # verdict; the target fails if either does
 signoff: gds
 	status=0; signoff run signoff/$(DESIGN).toml || status=$$?; \
-	$(MAKE) -k check-floorplan clock-tree scan-shift reset-x power || status=1; exit $$status
+	$(MAKE) -k check-floorplan clock-tree scan-shift scan-capture reset-x power || status=1; exit $$status
 
 # layout picture of the placed design
 picture: $(BUILD_DIR)/placed.ok
@@ -153,10 +153,14 @@ VERIFY_NETLIST = $(BUILD_DIR)/$(VERIFY_STAGE).v
 VERIFY_DEPENDS = $(if $(filter 6_final,$(VERIFY_STAGE)),$(BUILD_DIR)/6_final.ok)
 POWER_RUNS = idle quarter workload
 
-.PHONY: scan-shift reset-x power
+.PHONY: scan-shift scan-capture reset-x power
 
 scan-shift: $(VERIFY_DEPENDS)
 	$(SCAN_SHIFT) $(VERIFY_NETLIST) $(BUILD_DIR)/scan_chains.txt $(VERIFY_DIR)/scan
+
+# own folder, since both scan runners write registers.sdf
+scan-capture: $(VERIFY_DEPENDS)
+	$(SCAN_CAPTURE) $(VERIFY_NETLIST) $(BUILD_DIR)/scan_chains.txt $(VERIFY_DIR)/capture
 
 reset-x: $(VERIFY_DEPENDS)
 	@mkdir -p $(VERIFY_DIR)/reset
