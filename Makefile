@@ -19,7 +19,7 @@ RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 CONSTRAINTS = constraints/common.sdc $(SDC_FILE)
 LAYOUT_SETUP = flow/setup.tcl flow/report.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route final picture check check-floorplan check-log equiv early ci function clean FORCE views
+.PHONY: all synth floorplan place cts route final picture check check-floorplan check-log equiv early ci function clean FORCE
 
 all: place picture
 
@@ -177,9 +177,37 @@ power: $(VERIFY_DEPENDS)
 	    --netlist $(VERIFY_NETLIST) --parasitics $(if $(filter 6_final,$(VERIFY_STAGE)),extracted,estimated) \
 	    --sram-lib-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --out $(BUILD_DIR)/power_figures.txt
 
-# hand-off views: an abstract LEF and a timing model for each corner, one session a corner
-views: $(BUILD_DIR)/6_final.ok
+# hand-off views of the signed-off layout into HANDOFF_DIR, with sign-off's parasitics of the same
+# layout: GDS, abstract LEF, netlists, SPEF and a timing model for each corner, SDC of each mode
+HANDOFF_DIR ?= build/handoff
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_VIEWS = sfm_chip.gds sfm_chip.lef sfm_chip.v sfm_chip_supply.v sfm_chip_func_model.sdc \
+    sfm_chip_scan_chains.txt constraints/common.sdc constraints/func.sdc constraints/shift.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),sfm_chip_$(corner).lib sfm_chip_$(corner).spef)
+
+.PHONY: handoff handoff-check pad-table
+
+handoff: $(BUILD_DIR)/6_gds.ok $(BUILD_DIR)/6_export.ok
 	@mkdir -p $(BUILD_DIR)/logs
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	    VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
+	rm -rf $(HANDOFF_DIR)
+	$(PYTHON) scripts/handoff.py collect --build $(BUILD_DIR) --signoff $(SIGNOFF_DIR) --out $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl > $(BUILD_DIR)/logs/handoff.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/handoff.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) scripts/handoff.py manifest --out $(HANDOFF_DIR) --expect $(HANDOFF_VIEWS)
+
+# read-back of the hand-off views, each in the tool that will use it
+TIMER ?= sta
+OPENROAD ?= openroad
+handoff-check:
+	$(KLAYOUT_PYTHON) scripts/handoff_readback.py --dir $(HANDOFF_DIR) --work $(BUILD_DIR)/handoff_check \
+	    --timer "taskset -c $(LAYOUT_CPUS) $(TIMER)" --openroad "taskset -c $(LAYOUT_CPUS) $(OPENROAD)"
+
+# pad order table of the integration notes, from the final DEF; PAD_TABLE_RUN names the layout
+pad-table: $(BUILD_DIR)/6_final.ok
+	$(PYTHON) scripts/pad_table.py --def $(BUILD_DIR)/6_final.def --order flow/pad_order.tcl \
+	    --run "$(PAD_TABLE_RUN)" --update doc/integration.rst

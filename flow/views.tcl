@@ -1,10 +1,9 @@
-# Hand-off views of the routed die: abstract LEF, and a timing model for one corner per session
+# Timing model of the signed-off die at one corner, one corner per session
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(VIEW_CORNER)
-set out_dir $::env(BUILD_DIR)/views
-file mkdir $out_dir
+set out_dir $::env(HANDOFF_DIR)
 
 # one corner's Liberty only, so that every arc of the model is that corner's
 # The SRAMs' fast view is characterized at -55 C, the only fast view the kit ships.
@@ -17,12 +16,11 @@ foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM
 }
 read_db $::env(BUILD_DIR)/6_final.odb
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $out_dir/sfm_chip_func_model.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(BUILD_DIR)/6_final.spef
+
+# Sign-off's extraction of this corner leaves out the port nets, which then keep their pin loads
+# as sign-off times them.
+read_spef $out_dir/sfm_chip_$corner.spef
 
 write_timing_model -library_name sfm_chip_$corner $out_dir/sfm_chip_$corner.lib
-if {$corner eq "typ_1p20V_25C"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/sfm_chip.lef
-}
