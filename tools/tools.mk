@@ -25,6 +25,7 @@ EQUIV = tools/equiv.sh
 # scan shift, four-state reset and activity for power, simulated on netlists or the RTL
 SCAN_SHIFT = SIM_EXE=$(SIM_EXE) tools/scan_shift.sh
 SCAN_CAPTURE = SIM_EXE=$(SIM_EXE) tools/scan_capture.sh
+BIST_FAULT = SIM_EXE=$(SIM_EXE) tools/bist_fault.sh
 RESET_X = SIM_EXE=$(SIM_EXE) tools/reset_x.sh
 POWER_ACTIVITY = SIM_EXE=$(SIM_EXE) tools/power_activity.sh
 
