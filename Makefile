@@ -135,7 +135,12 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/ci/function
 
 # the test command of every landing
-ci: function place check equiv early
+# BIST against a stuck cell in one memory of each size, in four states
+.PHONY: bist-fault
+bist-fault:
+	$(BIST_FAULT) $(BUILD_DIR)/verify/bist_fault
+
+ci: function bist-fault place check equiv early
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,6 +1,8 @@
 # Sign-off configuration of the die; the limits are the specification's
 include = "signoff/sfm_chip.limits.toml"
 design = "design.json"
+# tool time-outs times four: the netlist-against-RTL check had no verdict after 55 minutes at one
+patience = 4
 
 [files]
 synth = "build/sfm_chip/1_synth.v"
@@ -45,6 +47,22 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[timing.macro_pin]]
 name = ["u_pad_res_data_*/pad", "u_pad_res_frame/pad", "u_pad_res_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "The 10 pF board load is above the 16 mA output pad's own Liberty limits (2.1 pF and 1.2 ns at the slow corner); its delay tables reach 15 pF and the port budgets use the delay at 10 pF."
+
+# BIST against a memory with a stuck cell, one run for each macro size and one with none. The
+# bench's own model stands in for the kit's SRAM models in this bench alone. The u_harm cell
+# (even word, odd bit, stuck at 1) matches the inverted background of every write, so only a
+# BIST whose operation bits work finds it.
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["tb/faulty_sram.sv", "tb/bist_fault_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+fault=none",
+  "+fault=u_noise +fault_address=63 +fault_bit=0 +fault_value=0",
+  "+fault=u_bes64 +fault_address=300 +fault_bit=63 +fault_value=1",
+  "+fault=u_bes32 +fault_address=511 +fault_bit=31 +fault_value=0",
+  "+fault=u_harm +fault_address=200 +fault_bit=37 +fault_value=1",
+]
 
 # scan lock-up latches
 [[allow]]
