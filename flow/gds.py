@@ -38,11 +38,22 @@ METAL_FILL = {
     "TopMetal2": (134, 8.0, 3.0, 3.2),
 }
 
-# Narrow tiles along each layer's routing direction then take the gaps between routed wires.
-NARROW_TILE = {"Metal1": (4.0, 1.0), "Metal2": (1.0, 4.0), "Metal3": (4.0, 1.0), "Metal4": (1.0, 4.0),
-               "Metal5": (4.0, 1.0)}
-NARROW_SPACE = 0.45
-SQUARE_TILE = 1.0
+# After the large tiles, the gaps between routed wires take fill pieces cut from the free area
+# itself: opened to the least filler width (1 um, MnFil.a1), then cut on a die-wide grid of
+# 5 um cells with 0.45 um lanes, which keeps each piece under the 5 um filler width (MFil.a2)
+# and apart from its neighbours (MnFil.b). The grid is worked in blocks of whole cells, and only
+# blocks under half covered take it, so that the open pad ring and keep-out stay well under the
+# 75% maximum (MFil.k).
+GAP_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+GAP_SPACE = 0.45
+GAP_WIDTH = 1.01
+GAP_CELL = 5.0
+GAP_BLOCK_CELLS = 73
+GAP_BLOCK_TARGET = 0.5
+
+# Windows of the density rules (MFil.h, 800 um windows stepped by 400 um)
+WINDOW = 800.0
+WINDOW_STEP = 400.0
 
 # Activ and GatPoly fill goes only where no cell stands, since it must keep 1 um from NWell and
 # 1.1 um from contacts and gates (AFil.c, AFil.d, GFil.d, GFil.e). A tile of each, side by side,
@@ -120,6 +131,97 @@ def density(layout, top, layer, die):
     return shapes.merged().area() / die.area()
 
 
+def outlines(layout, top):
+    """Bond pads and macros keep their own metal, and every cell its own front end. Metal fill
+    goes over the pad cells, away from their nofill marks."""
+    pads = db.Region()
+    macros = db.Region()
+    cells = db.Region()
+    for instance in top.each_inst():
+        box = instance.bbox()
+        name = layout.cell(instance.cell_index).name
+        if name.startswith("sealring") or name.startswith("fill_"):
+            continue
+        if name.startswith("bondpad"):
+            pads.insert(box)
+        elif name.startswith("RM_IHPSG13"):
+            macros.insert(box)
+        cells.insert(box)
+    return pads.merged(), macros.merged(), cells.merged()
+
+
+def gap_fill(top, filler, drawn, free, extent):
+    dbu = top.layout().dbu
+    space = round(GAP_SPACE / dbu)
+    half = round(GAP_WIDTH / 2 / dbu)
+    cell = round(GAP_CELL / dbu)
+    pitch = cell + space
+    block = GAP_BLOCK_CELLS * pitch
+    # The large tiles still sit off the 5 nm grid here: keep one grid step more from them, and
+    # snap the pieces, which were opened 10 nm wider than the least width.
+    placed = db.Region(top.begin_shapes_rec(filler))
+    gaps = free - placed.sized(space + GRID)
+    covered = (drawn + placed).merged()
+    count = 0
+    for x in range(0, extent.right, block):
+        for y in range(0, extent.top, block):
+            window = db.Box(x, y, x + block, y + block)
+            if covered.area(window) >= GAP_BLOCK_TARGET * window.area():
+                continue
+            local = gaps & db.Region(window.enlarged(2 * half, 2 * half))
+            local = local.sized(-half).sized(half)
+            if local.is_empty():
+                continue
+            cells = db.Region()
+            for column in range(GAP_BLOCK_CELLS):
+                for row in range(GAP_BLOCK_CELLS):
+                    cells.insert(db.Box(x + column * pitch, y + row * pitch,
+                                        x + column * pitch + cell, y + row * pitch + cell))
+            pieces = (local & cells).sized(-half).sized(half).snapped(GRID, GRID)
+            count += pieces.count()
+            top.shapes(filler).insert(pieces)
+    return count
+
+
+def window_densities(layout, top, die, path):
+    """Density of each metal in every 800 um window, split by source, written as a table."""
+    dbu = layout.dbu
+    size = round(WINDOW / dbu)
+    step = round(WINDOW_STEP / dbu)
+    half = round(GAP_WIDTH / 2 / dbu)
+    origins_x = sorted(set(list(range(0, die.right - size + 1, step)) + [die.right - size]))
+    origins_y = sorted(set(list(range(0, die.top - size + 1, step)) + [die.top - size]))
+    pads, macros, _cells = outlines(layout, top)
+    area = db.Region(die).sized(-round(EDGE_MARGIN / dbu))
+    rows = []
+    for name, (layer, _tile, _space, keepout) in METAL_FILL.items():
+        if name not in GAP_LAYERS:
+            continue
+        routing = db.Region(top.shapes(layout.layer(layer, DRAWING))).merged()
+        drawn = db.Region(top.begin_shapes_rec(layout.layer(layer, DRAWING))).merged()
+        filler = db.Region(top.begin_shapes_rec(layout.layer(layer, FILLER))).merged()
+        nofill = db.Region(top.begin_shapes_rec(layout.layer(layer, NOFILL)))
+        total = (drawn + filler).merged()
+        # free area where another piece of the least width would still fit
+        blocked = (drawn + nofill + pads + macros).sized(round(keepout / dbu)) + filler.sized(round(GAP_SPACE / dbu))
+        unused = (area - blocked).sized(-half).sized(half).merged()
+        for x in origins_x:
+            for y in origins_y:
+                window = db.Box(x, y, x + size, y + size)
+                share = lambda region: 100.0 * region.area(window) / window.area()
+                rows.append((name, (x + size // 2) * dbu, (y + size // 2) * dbu, share(total), share(routing),
+                             share(drawn) - share(routing), share(filler), share(unused)))
+    with open(path, "w") as table:
+        table.write("layer\tcentre_x_um\tcentre_y_um\ttotal_pct\trouting_pct\tcell_metal_pct\tfill_pct\tfree_unused_pct\n")
+        for row in rows:
+            table.write("%s\t%.0f\t%.0f\t%.2f\t%.2f\t%.2f\t%.2f\t%.2f\n" % row)
+    for name in GAP_LAYERS:
+        layer_rows = [row for row in rows if row[0] == name]
+        low = min(layer_rows, key=lambda row: row[3])
+        high = max(layer_rows, key=lambda row: row[3])
+        print(f"gds: {name} windows {low[3]:.1f}% at ({low[1]:.0f}, {low[2]:.0f}) to {high[3]:.1f}% at ({high[1]:.0f}, {high[2]:.0f})")
+
+
 def fill(arguments):
     layout = db.Layout()
     layout.read(arguments.sealed)
@@ -128,24 +230,7 @@ def fill(arguments):
     die = db.Region(top.bbox())
     area = die.sized(-round(EDGE_MARGIN / dbu))
 
-    # Bond pads and macros keep their own metal, and every cell its own front end. Metal fill
-    # goes over the pad cells, away from their nofill marks.
-    pads = db.Region()
-    macros = db.Region()
-    cells = db.Region()
-    for instance in top.each_inst():
-        box = instance.bbox()
-        name = layout.cell(instance.cell_index).name
-        if name.startswith("sealring"):
-            continue
-        if name.startswith("bondpad"):
-            pads.insert(box)
-        elif name.startswith("RM_IHPSG13"):
-            macros.insert(box)
-        cells.insert(box)
-    pads.merge()
-    macros.merge()
-    cells.merge()
+    pads, macros, cells = outlines(layout, top)
 
     for name, (layer, tile, space, keepout) in METAL_FILL.items():
         existing = db.Region(top.begin_shapes_rec(layout.layer(layer, DRAWING)))
@@ -157,19 +242,9 @@ def fill(arguments):
         cell = tile_cell(layout, f"fill_{name}", layout.layer(layer, FILLER), tile, tile)
         fill_layer(top, free, cell, tile, tile, space)
 
-        if name in NARROW_TILE:
-            placed = db.Region(top.begin_shapes_rec(layout.layer(layer, FILLER)))
-            gaps = free - placed.sized(round(space / dbu))
-            width, height = NARROW_TILE[name]
-            cell = tile_cell(layout, f"fill_{name}_narrow", layout.layer(layer, FILLER), width, height)
-            fill_layer(top, gaps, cell, width, height, NARROW_SPACE)
-
-            # Square tiles of the least filler width (1 um, MnFil.a1) last, between the via pads
-            # of the cell rows, where the core's 800 um windows need them to reach 25% (MFil.h).
-            placed = db.Region(top.begin_shapes_rec(layout.layer(layer, FILLER)))
-            gaps = free - placed.sized(round(NARROW_SPACE / dbu))
-            cell = tile_cell(layout, f"fill_{name}_square", layout.layer(layer, FILLER), SQUARE_TILE, SQUARE_TILE)
-            fill_layer(top, gaps, cell, SQUARE_TILE, SQUARE_TILE, NARROW_SPACE)
+        if name in GAP_LAYERS:
+            drawn = db.Region(top.begin_shapes_rec(layout.layer(layer, DRAWING)))
+            gap_fill(top, layout.layer(layer, FILLER), drawn, free, area.bbox())
         print(f"gds: {name} {100 * density(layout, top, layer, die):.1f}%")
 
     front_end = db.Region()
@@ -206,14 +281,24 @@ def fill(arguments):
                                db.Vector(shift.x - shift.x % GRID, shift.y - shift.y % GRID))
         instance.cell_inst = array
     layout.write(arguments.output)
+    window_densities(layout, top, top.bbox(), f"{os.path.splitext(arguments.output)[0]}_density.tsv")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--def", dest="def_file", help="routed DEF")
     parser.add_argument("--map", dest="map_file", default=os.path.join(PLATFORM, "sg13g2.map"))
     parser.add_argument("--output", required=True, help="final GDS")
+    parser.add_argument("--density-only", action="store_true", help="count the window densities of the final GDS")
     arguments = parser.parse_args()
+    if arguments.density_only:
+        layout = db.Layout()
+        layout.read(arguments.output)
+        window_densities(layout, layout.top_cell(), layout.top_cell().bbox(),
+                         f"{os.path.splitext(arguments.output)[0]}_density.tsv")
+        return
+    if not arguments.def_file:
+        parser.error("--def is needed to build the GDS")
     stem = os.path.splitext(arguments.output)[0]
     arguments.merged = f"{stem}_merged.gds"
     arguments.sealed = f"{stem}_sealed.gds"

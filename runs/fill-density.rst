@@ -1,0 +1,66 @@
+Metal fill density in the densest logic
+=======================================
+
+The freeze layout failed only two density rules in signoff-3: Metal2 in the 800 µm windows
+centred at (1200, 1200) and (1200, 1600) µm (22.6% and 24.5% against a floor of 25%,
+rule M2Fil.h) and Metal3 in the first of them (24.7%, M3Fil.h). Both windows lie in the
+main band of the core, over the engine's densest logic, and neither holds pads, the core ring,
+the east pad row or the fuse keep-out. The layout itself was not the cause.
+
+Cause
+-----
+
+The fill step now counts every metal in every 800 µm window, stepped by 400 µm as the rule
+is, and splits the coverage into routing and grid (shapes of the top cell), cell and macro
+metal, and fill. It also gives the free area where one more piece of the least filler width
+would still fit after the 0.45 µm space to other metal. Its count of the signoff-3 GDS equals
+the rule deck's to the second decimal (22.60% against 22.599%). In the failing windows the
+old fill left about as much fillable area unused as it filled:
+
+================== =========== ========= ======== ========= ==========
+Layer and window   Routing     Cells     Fill     Total     Unused
+================== =========== ========= ======== ========= ==========
+Metal2, 1200 1200  9.71%       2.93%     9.97%    22.60%    9.65%
+Metal2, 1200 1600  8.25%       6.29%     9.99%    24.53%    8.95%
+Metal3, 1200 1200  16.53%      2.83%     5.39%    24.75%    5.28%
+================== =========== ========= ======== ========= ==========
+
+The fill placed fixed tiles (5 x 5 µm, then 1 x 4 µm along the routing direction, then 1 µm
+squares) on regular arrays, each array fitted to one piece of free area. Between routed
+wires the free lanes are 1 to 4 µm wide and of every length, so fixed tiles on their own
+pitch, each with its own 0.45 µm space all round, took only about half of each lane.
+
+Fix
+---
+
+After the large tiles, the free area itself becomes the fill. It is opened to the least
+filler width (1 µm), then cut on a die-wide grid of 5 µm cells with 0.45 µm lanes between
+them, so that no piece is wider than 5 µm (MFil.a2) and pieces keep the space to each other.
+The pieces are snapped to the 5 nm grid. Only 400 µm blocks that are under half covered take
+them, so that the pad ring and the keep-out, which the large tiles already fill to about 65%,
+stay well below the 75% ceiling (MFil.k). No setting of placement or routing changed, so
+timing, overflow and power stay those of the freeze layout.
+
+The fuse keep-out in the north-east corner holds no cells and no signal wires, and in this
+revision it takes fill like the rest of the die (about 65% on Metal1 to Metal5). A revision
+that places the fuse bank there must fill again around it.
+
+Result
+------
+
+Counted on the GDS of the freeze layout with the new fill (the fill step on its own, same
+DEF and seal ring):
+
+========= =============== ============== ==============================
+Layer     Lowest before   Lowest after   Highest after (ceiling 75%)
+========= =============== ============== ==============================
+Metal1    36.0%           42.5%          59.5%
+Metal2    22.6%           39.2%          61.7%
+Metal3    24.7%           32.9%          68.0%
+Metal4    31.6%           46.1%          68.7%
+Metal5    31.3%           38.5%          70.7%
+========= =============== ============== ==============================
+
+The failing windows now read 39.2% and 40.2% on Metal2 and 32.9% on Metal3. The fill step
+takes about 10 minutes, against about 6 before. The sign-off DRC of this GDS is in the
+sign-off record.
