@@ -189,7 +189,25 @@ power: $(VERIFY_DEPENDS)
 	    $(POWER_ANALYSIS) scripts/power.tcl > $(VERIFY_DIR)/power/power.log 2>&1 || { tail -20 $(VERIFY_DIR)/power/power.log; exit 1; }
 	$(PYTHON) scripts/power_figures.py --dir $(VERIFY_DIR)/power --database $(BUILD_DIR)/$(VERIFY_STAGE).odb \
 	    --netlist $(VERIFY_NETLIST) --parasitics $(if $(filter 6_final,$(VERIFY_STAGE)),extracted,estimated) \
-	    --sram-lib-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --out $(BUILD_DIR)/power_figures.txt
+	    --sram-lib-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --out $(BUILD_DIR)/power_figures.txt \
+	    $(if $(POWER_DOCUMENT),--document $(POWER_DOCUMENT) --layout "$(POWER_LAYOUT)")
+
+# supply feed points of the drop analysis, in the file that the sign-off configuration includes
+power-sources: $(BUILD_DIR)/6_final.ok
+	$(PYTHON) scripts/power_sources.py --def $(BUILD_DIR)/6_final.def --out signoff/$(DESIGN).sources.toml
+
+# power document: the tables of make power, then the drop table and map of a sign-off run
+POWER_LAYOUT ?= the layout of commit $(shell git log -1 --format=%h)
+IR_RUN ?= build/signoff/$(DESIGN)
+IR_RUN_NAME ?= the sign-off run in $(IR_RUN)
+power-doc:
+	$(MAKE) power POWER_DOCUMENT=doc/power.rst
+	$(KLAYOUT_PYTHON) scripts/drop_map.py --ir $(IR_RUN)/ir --report $(IR_RUN)/report.json \
+	    --sources signoff/$(DESIGN).sources.toml --def $(BUILD_DIR)/6_final.def \
+	    --sram-lef-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
+	    --run "$(IR_RUN_NAME) on $(POWER_LAYOUT)" --picture doc/drop_map.png --document doc/power.rst
+
+.PHONY: power-sources power-doc
 
 # hand-off views of the signed-off layout into HANDOFF_DIR, with sign-off's parasitics of the same
 # layout: GDS, abstract LEF, netlists, SPEF and a timing model for each corner, SDC of each mode

@@ -1,5 +1,5 @@
 # Sign-off configuration of the die; the limits are the specification's
-include = "signoff/sfm_chip.limits.toml"
+include = ["signoff/sfm_chip.limits.toml", "signoff/sfm_chip.sources.toml"]
 design = "design.json"
 # tool time-outs times four: the netlist-against-RTL check had no verdict after 55 minutes at one
 patience = 4
@@ -78,14 +78,18 @@ stage = "layout"
 reason = "The layout swaps every flip-flop for its scan twin and stitches sixteen chains from smp_data[k] to the register that drives res_data[k]. With scan_en at 0 every scan flop takes its functional input."
 
 # supply feed points
-# The core ring is joined to the pad ring's supply rails by TopMetal2 straps on the west and
-# east sides. Each core supply pad feeds the grid at the pad end of the nearest strap of its net.
+# One source at each core supply pad, where its core rail meets the strap of its net, in the
+# included file that scripts/power_sources.py writes from the final DEF (make power-sources).
 [power]
 # the sustained full-load window of the workload run, which the testbench prints
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
-sources.VDD = [["TopMetal2", 282.0, 1624.995], ["TopMetal2", 282.0, 2261.995], ["TopMetal2", 1935.0, 2261.995], ["TopMetal2", 282.0, 441.995]]
-sources.VSS = [["TopMetal2", 302.0, 1196.655], ["TopMetal2", 302.0, 2197.655], ["TopMetal2", 1915.0, 2197.655], ["TopMetal2", 1915.0, 394.445]]
+# SRAM power in that window, from the workload's counted accesses of each instance at the
+# typical corner's access energy (an estimate: the kit gives that energy at typical only)
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist = 1.166
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.99
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 0.518
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 2.141
 
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
