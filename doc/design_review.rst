@@ -42,8 +42,12 @@ a sign-off check. A check that is still only planned is marked as not built.
        an extra frame, DROP_COUNT equal to the lost samples),
        ``+test=clocks`` (``smp_clk`` 1.5 µs ahead of ``core_clk``,
        ``core_clk`` stopped for 3 µs in traffic) and ``+test=phase``
-       (wander, no drop), checking latency, channel and drop count. The
-       assertion on FIFO occupancy at each slot is not built.
+       (wander, no drop), checking latency, channel and drop count. An
+       assertion in ``sample_port`` checks the FIFO occupancy at each slot
+       in every run: at most eight samples wait, and after the drops and
+       the offer at most one is left. A sample port that lets a third
+       sample wait passes ppm and clocks with 89 and 90 cycles of latency,
+       and in the chip testbench only this assertion catches it.
    * - R3
      - A reset synchronizer on ``spi_sclk`` ends the reset only inside the
        first frame, which then loses two bits. A read without turnaround
@@ -69,8 +73,14 @@ a sign-off check. A check that is still only planned is marked as not built.
      - ``+test=bringup`` (load and noise writes with all channels off,
        then channels with R = 0, with R = Q = 0 and with every code at
        0xFFF, bit-exact against the model) and ``+test=bist`` (BIST, then
-       load, noise and channels). The assertion that each host write reaches
-       the macro's enable and write enable is not built.
+       load, noise and channels). An assertion in ``sram_access`` checks in
+       every run that each host write taken drives the macro's A_MEN and
+       A_WEN in the next cycle, whatever the channel enables. The BIST
+       fault bench (``bist_fault_tb``, an extra bench of sign-off and
+       ``make bist-fault``) puts a stuck cell into one memory of each size
+       while channels run, and checks that BIST clears the enables and
+       TABLE_VALID, ignores enable writes, and flags exactly that memory in
+       BIST_RESULT, twice in a row.
    * - R5
      - ``res_data`` launched by ``core_clk`` leaves 8.7 ns against a 14 ns
        output budget and needs a multicycle exception resting on a counter
@@ -178,12 +188,19 @@ a sign-off check. A check that is still only planned is marked as not built.
      - high
      - On overflow all three gain components shift right together. The
        covariance diagonal has a positive floor.
-     - The reference model's self-test against a floating-point filter,
-       which is run on its own and is not part of ``make ci`` or sign-off.
-       The engine's unit testbench with a saturating channel.
-       ``+test=bringup`` channels with R = 0, R = Q = 0 and every code at
-       0xFFF. The directed model case from the failing numbers is not
-       built.
+     - The reference model's self-test, which is run on its own and is not
+       part of ``make ci`` or sign-off. Besides tracking a floating-point
+       filter, it runs the directed case on phase and depth with
+       P = [1 1; 1 1] in turns and radians, R = Q = 0, H = (1, 0) and then
+       H = (1, −2), where the phase gain overflows and the depth gain does
+       not. Each update must give the floating-point P Hᵀ / S under one
+       common shift and leave P positive, with its diagonal at the floor or
+       above. A copy of the model that clamps each gain component alone
+       fails the case but passes the tracking. The engine's unit testbench
+       runs the same case on the RTL from loaded channel memories and
+       matches gains, shifts and write-backs to the model bit for bit. It
+       also has a saturating channel. ``+test=bringup`` channels with
+       R = 0, R = Q = 0 and every code at 0xFFF.
    * - S4
      - An extra ``smp_frame`` four samples after the real one starts a
        second update of a channel before the first has written back, which
@@ -212,13 +229,25 @@ a sign-off check. A check that is still only planned is marked as not built.
      - ``res_clk`` is inverted ``core_clk`` in test mode. Lock-up latches
        join the ``smp_clk`` and ``spi_sclk`` chains to their result
        register.
-     - ``+test=testmode`` (``res_clk`` is inverted ``core_clk`` while
-       ``test_mode`` is high, and ``core_clk`` / 4 again after it).
-       ``make scan-shift``, whose chains end on their result registers and
-       shift through the lock-up latches with no extra cycle. A shift alone
-       does not show the failing case, and the capture check of each result
-       register's captured bit at its pin is not built.
+     - ``make scan-capture`` on the routed netlist: three captures, each
+       with ``scan_en`` low for one cycle while ``test_mode`` is high, after
+       loads of 640 cycles. The bit that each chain's last two cells take at
+       the capture edge, or hold behind a closed clock gate, must reach
+       ``res_data[k]`` one and two cycles later. ``core_clk`` lags the other
+       two scan clocks by 2 ns in that run, and the ``smp_clk`` and
+       ``spi_sclk`` chains must enter their result register through a
+       lock-up latch on their last register's clock. A netlist whose
+       ``res_clk`` test multiplexer takes the non-inverted clock fails all
+       16 chains, and one with the chain 14 latch bypassed fails chain 14,
+       where a plain shift still passes. ``+test=testmode`` (``res_clk`` is
+       inverted ``core_clk`` while ``test_mode`` is high, and
+       ``core_clk`` / 4 again after it). ``make scan-shift``, whose chains
+       end on their result registers and shift through the lock-up latches
+       with no extra cycle.
 
-Four planned checks are not built: the FIFO occupancy assertion (R2), the
-host-write assertion (R4), the directed model case (S3) and the scan capture
-check (S6). Their findings rest on the bench runs and scripts named above.
+The FIFO occupancy assertion (R2), the host-write assertion (R4), the directed
+gain overflow case (S3) and the scan capture check (S6) were each seen to fail
+on a bad input: a copy of the sample port that lets a third sample wait, a copy
+of ``sram_access`` whose host writes leave A_WEN low, copies of the model and of
+the RTL that clamp each gain component alone, and the two netlists named in the
+S6 row. Every planned check is now built.

@@ -1,4 +1,4 @@
-"""Self-test of the fixed-point model against a floating-point EKF on a synthetic interferometer signal."""
+"""Self-test of the fixed-point model: tracking against a floating-point EKF, and a directed gain overflow."""
 
 import math
 import sys
@@ -162,10 +162,99 @@ def check_tables():
     return failures
 
 
+# Directed gain overflow on the phase and depth states: P = [1 1; 1 1] in turns and radians, R = Q = 0,
+# and H = (1, 0), then H = (1, -2), in the same units. In stored units P is 256 : 16 : 1, so the phase gain
+# overflows and the depth gain does not. With equal stored terms the depth gain would overflow first,
+# and a clamp on it alone leaves P positive, which is why the case is set in physical units.
+OVERFLOW_STATE = (0, 256 << 22, 1 << 30)
+OVERFLOW_COVARIANCE = [1 << 30, 1 << 26, 0, 1 << 22, 0, 1 << 20]
+OVERFLOW_BESSEL_INDEX = 256
+OVERFLOW_JACOBIANS = ((1536, 0, 0), (1536, -49152, 0))
+
+# Made-up rows that give h = 0 and exactly the H above at phi = 0 and A = full scale. The sample is
+# then equal to h, so the state stays where it is and only P moves.
+OVERFLOW_BESSEL_ROW = (0, 16384, 0, 0, 0, -1024)
+OVERFLOW_HARMONIC_ROWS = ((17, (-1957, 32767, 0, 24)), (45, (-1957, -16384, 0, -16)))
+
+# gain LSBs from the state update, where an innovation LSB (2^-16 FS) times a gain LSB moves phi by
+# 2^-32 turn and C and A by 2^-31 rad and FS
+JACOBIAN_UNITS = (2.0 ** -12, 2.0 ** -16, 2.0 ** -16)
+GAIN_UNITS = (2.0 ** -16, 2.0 ** -15, 2.0 ** -15)
+
+
+def overflow_steps():
+    """The two updates of the directed case, each with P before and after, H, the gains and their shifts."""
+    state = OVERFLOW_STATE
+    covariance = list(OVERFLOW_COVARIANCE)
+    harmonic_rows = model.harmonic_table()
+    steps = []
+    for theta, harmonic_row in OVERFLOW_HARMONIC_ROWS:
+        trace = {}
+        state, new_covariance = model.update(
+            state, covariance, 0, OVERFLOW_BESSEL_ROW, harmonic_row,
+            harmonic_rows[0][0], harmonic_rows[64][0], 0, trace)
+        # right shifts of the phase row and of the other two
+        shifts = (trace["leading"] - 3 + trace["extra_shift"], trace["leading"] - 6 + trace["extra_shift"])
+        steps.append(dict(before=covariance, jacobian=trace["jacobian"], gain=trace["gain"],
+                          shifts=shifts, after=new_covariance, state=state))
+        covariance = new_covariance
+    return steps
+
+
+def ideal_gain(covariance, jacobian):
+    """K = P H' / S in double precision, in gain LSBs before any overflow shift."""
+    units = (PHASE_UNIT, DEPTH_UNIT, AMPLITUDE_UNIT)
+    p = np.array([[model.covariance_entry(covariance, row, column) * units[row] * units[column]
+                   for column in range(3)] for row in range(3)])
+    h = np.array([jacobian[k] * JACOBIAN_UNITS[k] for k in range(3)])
+    cross = p @ h
+    return [cross[k] / (h @ cross) / GAIN_UNITS[k] for k in range(3)]
+
+
+def overflow_failures(steps):
+    """Each update must scale K = P H' / S by one common shift, the smallest that fits, and leave P positive."""
+    failures = []
+    for number, step in enumerate(steps, 1):
+        gain, after = step["gain"], step["after"]
+        ideal = ideal_gain(step["before"], step["jacobian"])
+        shift = 0
+        while max(abs(value) for value in ideal) / 2 ** shift >= 1 << (model.GAIN_BITS - 1):
+            shift += 1
+        expected = [value / 2 ** shift for value in ideal]
+        if any(abs(g - e) > 2 + abs(e) / 1024 for g, e in zip(gain, expected)):
+            failures.append("update %d: gains %s, P H'/S with one shift of %d gives %s"
+                            % (number, list(gain), shift, [round(e) for e in expected]))
+        diagonal = [after[k] for k in (0, 3, 5)]
+        if min(diagonal) < model.DIAGONAL_FLOOR:
+            failures.append("update %d: diagonal %s under the floor" % (number, diagonal))
+        elif after[1] ** 2 > (1 + 2 ** -10) * after[0] * after[3]:
+            failures.append("update %d: P not positive, P01^2 / (P00 P11) = %.4g"
+                            % (number, after[1] ** 2 / (after[0] * after[3])))
+    return failures
+
+
+def check_gain_overflow():
+    steps = overflow_steps()
+    failures = []
+    jacobians = tuple(tuple(step["jacobian"]) for step in steps)
+    if jacobians != OVERFLOW_JACOBIANS:
+        failures.append("H is %s, the case needs %s" % (jacobians, OVERFLOW_JACOBIANS))
+    first = ideal_gain(OVERFLOW_COVARIANCE, OVERFLOW_JACOBIANS[0])
+    if not (first[0] >= 1 << 17 > abs(first[1])):
+        failures.append("the first update must overflow the phase gain alone, P H'/S is %s" % first)
+    failures += overflow_failures(steps)
+    for number, step in enumerate(steps, 1):
+        after = step["after"]
+        print("update %d: H %s, gains %s, P00 %d, P01 %d, P11 %d"
+              % (number, step["jacobian"], list(step["gain"]), after[0], after[1], after[3]))
+    return failures
+
+
 def main():
     passed = 0
     failed = 0
-    for name, check in (("tables", check_tables), ("tracking", check_tracking)):
+    for name, check in (("tables", check_tables), ("gain overflow", check_gain_overflow),
+                        ("tracking", check_tracking)):
         failures = check()
         if failures:
             print("FAIL %s: %s" % (name, failures))

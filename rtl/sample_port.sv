@@ -235,6 +235,14 @@ module sample_port (
     end
   end
 
+  // Occupancy at each slot: at most DEPTH waiting, and after the drops and the offer at most one left
+  always @(posedge clk) begin
+    if (rst_n && slot_strobe && !table_busy) begin
+      assert (waiting <= 4'(DEPTH) && 4'(visible - read_bin_next) < 4'(MAX_WAITING))
+        else $error("FIFO holds %0d samples at a slot and keeps %0d", waiting, 4'(visible - read_bin_next));
+    end
+  end
+
   // The entry data crossed with the write pointer and is stable here
   always_ff @(posedge clk) begin
     if (offer) begin

@@ -114,6 +114,14 @@ module sram_access #(
   assign macro_addr = addr_q;
   assign macro_din  = din_q;
 
+  // A host write taken in one cycle drives A_MEN and A_WEN in the next, whatever the channel enables
+  always @(posedge clk) begin
+    if (rst_n && !test_mode) begin
+      assert (!$past(host_take && host_we) || (macro_men && macro_wen))
+        else $error("host write did not reach the macro enables");
+    end
+  end
+
   // Read data register, clocked only in the cycle a read returns
   clock_gate u_read_gate (
     .clk       (clk),

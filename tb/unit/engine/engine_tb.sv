@@ -134,6 +134,8 @@ module engine_tb #(
   logic [15:0] first_word;
   realtime latency;
   realtime offer_times[$];
+  logic tracing;
+  int updates;
 
   initial begin
     string directory;
@@ -150,6 +152,17 @@ module engine_tb #(
     if (!$value$plusargs("init_var_amplitude=%h", init_var_amplitude)) init_var_amplitude = 0;
     stimulus = $fopen({directory, "/offers.txt"}, "r");
     results = $fopen({directory, "/records_rtl.txt"}, "w");
+    // directed cases start from given channel memories, so no channel takes the INIT values
+    if ($test$plusargs("preload")) begin
+      $readmemh({directory, "/st0.hex"}, u_st0.memory);
+      $readmemh({directory, "/st1.hex"}, u_st1.memory);
+      $readmemh({directory, "/cov0.hex"}, u_cov0.memory);
+      $readmemh({directory, "/cov1.hex"}, u_cov1.memory);
+      $readmemh({directory, "/cov2.hex"}, u_cov2.memory);
+      force prefetch_fresh = 1'b0;
+    end
+    tracing = $test$plusargs("trace");
+    if (tracing) updates = $fopen({directory, "/updates_rtl.txt"}, "w");
     rejects = 0;
     drain = 0;
     repeat (7) @(posedge clk);
@@ -180,10 +193,30 @@ module engine_tb #(
       if (drain > 4) begin
         $fwrite(results, "rejects %0d\n", rejects);
         $fclose(results);
+        if (tracing) $fclose(updates);
         $finish;
       end
       if (reject_pulse) rejects <= rejects + 1;
       if (offer_accept) offer_times.push_back($realtime - 10.0);
+    end
+  end
+
+  // gains in their load cycle with the shifts that made them, and every write-back
+  localparam int GAIN_TIME = write_time(C, V_GAIN);
+  localparam int GAIN_STAGE = stage_of(GAIN_TIME, II);
+
+  always @(posedge clk) begin
+    if (rst_n && tracing) begin
+      if (slot_phase == 4'(phase_of(GAIN_TIME, II)) && stage_valid[GAIN_STAGE]) begin
+        $fwrite(updates, "gain %0d %0d %0d %0d %0d %0d\n", stage_channel[GAIN_STAGE],
+                $signed(u_array.gain[0]), $signed(u_array.gain[1]), $signed(u_array.gain[2]),
+                u_array.gain_raw_used[131:126], u_array.gain_raw_used[137:132]);
+      end
+      if (st0_req && st0_we) $fwrite(updates, "write st0 %0d %0h\n", st0_addr, st0_wdata);
+      if (st1_req && st1_we) $fwrite(updates, "write st1 %0d %0h\n", st1_addr, st1_wdata);
+      if (cov0_req && cov0_we) $fwrite(updates, "write cov0 %0d %0h\n", cov0_addr, cov0_wdata);
+      if (cov1_req && cov1_we) $fwrite(updates, "write cov1 %0d %0h\n", cov1_addr, cov1_wdata);
+      if (cov2_req && cov2_we) $fwrite(updates, "write cov2 %0d %0h\n", cov2_addr, cov2_wdata);
     end
   end
 
