@@ -42,14 +42,15 @@ METAL_FILL = {
 # itself: opened to the least filler width (1 um, MnFil.a1), then cut on a die-wide grid of
 # 5 um cells with 0.45 um lanes, which keeps each piece under the 5 um filler width (MFil.a2)
 # and apart from its neighbours (MnFil.b). The grid is worked in blocks of whole cells, and only
-# blocks under half covered take it, so that the open pad ring and keep-out stay well under the
-# 75% maximum (MFil.k).
+# blocks under 35% covered take it: with every block under half covered, Metal4 reached 62.3%
+# of the die against the 60% global maximum (M4.k), while 35% keeps every layer under 56% and
+# every 800 um window above 32%.
 GAP_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 GAP_SPACE = 0.45
 GAP_WIDTH = 1.01
 GAP_CELL = 5.0
 GAP_BLOCK_CELLS = 73
-GAP_BLOCK_TARGET = 0.5
+GAP_BLOCK_TARGET = 0.35
 
 # Windows of the density rules (MFil.h, 800 um windows stepped by 400 um)
 WINDOW = 800.0

@@ -36,10 +36,28 @@ Fix
 After the large tiles, the free area itself becomes the fill. It is opened to the least
 filler width (1 µm), then cut on a die-wide grid of 5 µm cells with 0.45 µm lanes between
 them, so that no piece is wider than 5 µm (MFil.a2) and pieces keep the space to each other.
-The pieces are snapped to the 5 nm grid. Only 400 µm blocks that are under half covered take
-them, so that the pad ring and the keep-out, which the large tiles already fill to about 65%,
-stay well below the 75% ceiling (MFil.k). No setting of placement or routing changed, so
+The pieces are snapped to the 5 nm grid. No setting of placement or routing changed, so
 timing, overflow and power stay those of the freeze layout.
+
+The first GDS with the new fill let every 400 µm block under half covered take the pieces.
+Its DRC (signoff-drc-4, with LVS) passed every window rule but broke the global maximum of
+60% on Metal4 (M4.k, 62.3% of the die). The pieces then went only into blocks under 35%
+covered, where the windows need them. The count of both versions, which again matched the
+deck on the first (62.26% against 62.264%), gives:
+
+========= ========== ============ ============ ============ ============
+Layer     Freeze     Under 50%    Under 35%    Die (50%)    Die (35%)
+========= ========== ============ ============ ============ ============
+Metal1    36.0%      42.5%        37.8%        51.8%        48.6%
+Metal2    22.6%      39.2%        39.2%        52.8%        49.7%
+Metal3    24.7%      32.9%        32.7%        56.5%        51.6%
+Metal4    31.6%      46.1%        38.8%        62.3%        54.9%
+Metal5    31.3%      38.5%        38.5%        59.9%        55.9%
+========= ========== ============ ============ ============ ============
+
+The first three columns are the lowest 800 µm window, the last two the density over the
+whole die. The rules ask at least 25% in every window and between 35% and 60% over the die.
+The highest window of the final fill is 62.0% (Metal5), against a ceiling of 75%.
 
 The fuse keep-out in the north-east corner holds no cells and no signal wires, and in this
 revision it takes fill like the rest of the die (about 65% on Metal1 to Metal5). A revision
@@ -48,19 +66,6 @@ that places the fuse bank there must fill again around it.
 Result
 ------
 
-Counted on the GDS of the freeze layout with the new fill (the fill step on its own, same
-DEF and seal ring):
-
-========= =============== ============== ==============================
-Layer     Lowest before   Lowest after   Highest after (ceiling 75%)
-========= =============== ============== ==============================
-Metal1    36.0%           42.5%          59.5%
-Metal2    22.6%           39.2%          61.7%
-Metal3    24.7%           32.9%          68.0%
-Metal4    31.6%           46.1%          68.7%
-Metal5    31.3%           38.5%          70.7%
-========= =============== ============== ==============================
-
-The failing windows now read 39.2% and 40.2% on Metal2 and 32.9% on Metal3. The fill step
-takes about 10 minutes, against about 6 before. The sign-off DRC of this GDS is in the
+The failing windows now read 39.2% and 40.2% on Metal2 and 32.7% on Metal3. The fill step
+takes about 10 minutes, against about 6 before. The sign-off DRC of the final GDS is in the
 sign-off record.
