@@ -874,10 +874,10 @@ and sign-off), built before the host-event clock gates, has these chains,
    * - Chain
      - Clock
      - Scan flops
-   * - 0 to 3, 5 to 12
+   * - 0 to 6, 8 to 12
      - ``core_clk``
      - 577 each
-   * - 4
+   * - 7
      - ``core_clk``
      - 578
    * - 13
@@ -891,8 +891,8 @@ and sign-off), built before the host-event clock gates, has these chains,
      - 73
 
 The chain of 578 is the one that the ``res_clk`` divider register leads, and
-which chain that is moves with placement. The chain list of the build from
-the committed RTL has the same lengths with chain 8 at 578. The lock-up latches of chains 14
+which chain that is moves with placement. The table gives the chain list of
+the final layout. The lock-up latches of chains 14
 and 15 add no shift cycle. The tester takes the lengths from the chain list
 that the layout writes with the delivered netlist. A full load or unload
 takes as many shift cycles as the longest chain, 578 in the netlist above.

@@ -911,7 +911,8 @@ Verification and sign-off
 
 A bit-accurate reference model in Python is written from this page and the
 interface. It generates the test vectors in ``tests/cases/``, and its
-self-test tracks four channels against a floating-point filter. The
+self-test tracks four channels against a floating-point filter and runs the
+directed gain overflow case of the design review (finding S3). The
 self-checking testbench is written from the interface, independently of the
 RTL, and drives and checks only the pins of ``sfm_chip``. It runs in the
 simulator and in Verilator. Sign-off runs all twelve runs below, each
@@ -1003,9 +1004,22 @@ passes with THETA_OFFSET from 192 to 416. The ppm and clocks runs use
 THETA_STEP = 0 and THETA_OFFSET = 0x2A00 (address 42).
 
 The bench does not cover DROP_COUNT saturation, which needs 65,535 drops
-(about 12 s of simulation at one drop per slot), nor BIST_FAIL and a non-zero
-BIST_RESULT, because no pin can make a memory fail. A frame that starts
+(about 12 s of simulation at one drop per slot). A frame that starts
 between 10 ns and 100 ns after ``rst_n`` is tested at 10 ns only.
+
+No pin can make a memory fail, so BIST_FAIL and a non-zero BIST_RESULT are
+tested by a second bench of the chip top, ``bist_fault_tb``. Its own model of
+the four SRAM macros stands in for the kit's and holds one stuck cell in the
+memory that ``+fault`` names. Five runs cover no fault and one memory of each
+size (``u_noise``, ``u_bes64``, ``u_bes32``, ``u_harm``). Each loads the tables,
+enables four channels, starts BIST while they run and checks that the enables
+and TABLE_VALID are cleared and enable writes ignored, that BIST_RESULT shows
+exactly the faulty memory and ``irq`` follows BIST_FAIL, and that a second BIST
+clears the result at its start and flags the same memory again. The
+``u_harm`` cell is stuck at the value of the inverted background, so only a
+BIST whose operation bits work finds it. Sign-off runs the bench as an extra
+bench, which counts for coverage and mutants, and ``make bist-fault`` runs it
+in the simulator in four states.
 
 Mutants
 -------
@@ -1075,10 +1089,10 @@ floorplan and log checks, equivalence of the placed netlist with the RTL and
 sign-off's early checks on the placed design.
 
 The project's own scripts cover the rest. ``make signoff`` runs the
-floorplan, clock tree, scan shift, reset and power checks after sign-off,
-whatever its verdict, and ``make ci`` the floorplan and log checks and
-equivalence. The clock tree, scan shift, reset and power scripts were each
-seen to fail on a bad input.
+floorplan, clock tree, scan shift, scan capture, reset and power checks after
+sign-off, whatever its verdict, and ``make ci`` the BIST fault bench, the
+floorplan and log checks and equivalence. Each of these scripts was seen to
+fail on a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -1106,6 +1120,17 @@ seen to fail on a bad input.
        every bit, it must equal the chain list's length, the lengths must
        add up to the scan flop count, and the register behind each
        ``res_data`` pad must be the chain's last
+   * - ``make scan-capture``
+     - With ``test_mode`` high, three loads of 640 cycles, each followed by
+       one capture cycle with ``scan_en`` low. The bits that the last two
+       cells of each chain take at the capture edge must reach
+       ``res_data[k]`` one and two cycles later, with ``core_clk`` 2 ns
+       behind the other two scan clocks, and the ``smp_clk`` and
+       ``spi_sclk`` chains must enter their result register through one
+       lock-up latch
+   * - ``make bist-fault``
+     - The five runs of the BIST fault bench in the simulator, in four
+       states
    * - ``make reset-x``
      - On the RTL, the synthesized and the routed netlist, started at X with
        ``rst_n`` at X: a 200 ns reset, a read of ID, a second reset in the
@@ -1117,15 +1142,11 @@ seen to fail on a bad input.
        window on the routed netlist, then power at the typical corner with
        its parasitics. Fails when a ratio misses its target
 
-The scan shift and four-state reset simulations last ran on routed layouts
-built before the host-event clock gates, where they passed. They have not yet
-run on the layout of the committed RTL. ``make signoff`` runs them there.
-
 The gate-level runs give every flip-flop 0.1 ns from clock to output, so
 that a register behind a clock gate or buffer does not take its neighbour's
-new value on the same edge, but keep zero delay on the ``res_clk`` divider,
-the result registers, ``spi_miso`` and ``irq``, whose edges the bench checks
-exactly. The power runs start every register from a random value, as in
+new value on the same edge. The power runs keep zero delay on the ``res_clk``
+divider, the result registers, ``spi_miso`` and ``irq``, whose edges the bench
+checks exactly. The power runs start every register from a random value, as in
 silicon, because an X that idle never overwrites would hide every toggle
 behind it. The SRAM Liberty puts each access's energy on A_CLK under a
 condition that the analysis weights by its duty over the run, which

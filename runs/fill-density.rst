@@ -66,6 +66,16 @@ that places the fuse bank there must fill again around it.
 Result
 ------
 
-The failing windows now read 39.2% and 40.2% on Metal2 and 32.7% on Metal3. The fill step
-takes about 10 minutes, against about 6 before. The sign-off DRC of the final GDS is in the
+The failing windows now read 39.2% and 39.8% on Metal2 and 32.7% on Metal3, with fill
+taking 26.5%, 25.2% and 13.4% of them and under 1.7% of their area still free for a piece:
+
+================= ======= ======= ======= ======= ========
+Window            Routing Cells   Fill    Total   Unused
+================= ======= ======= ======= ======= ========
+Metal2, 1200 1200 9.71%   2.93%   26.53%  39.16%  1.25%
+Metal2, 1200 1600 8.25%   6.29%   25.23%  39.77%  1.68%
+Metal3, 1200 1200 16.53%  2.83%   13.35%  32.71%  1.06%
+================= ======= ======= ======= ======= ========
+
+The fill step takes about 10 minutes, against about 6 before. The sign-off DRC of the final GDS is in the
 sign-off record.
