@@ -51,6 +51,8 @@ GAP_WIDTH = 1.01
 GAP_CELL = 5.0
 GAP_BLOCK_CELLS = 73
 GAP_BLOCK_TARGET = 0.35
+FILLER_WIDTH = 1.0
+FILLER_SPACE = 0.42
 
 # Windows of the density rules (MFil.h, 800 um windows stepped by 400 um)
 WINDOW = 800.0
@@ -178,10 +180,28 @@ def gap_fill(top, filler, drawn, free, extent):
                 for row in range(GAP_BLOCK_CELLS):
                     cells.insert(db.Box(x + column * pitch, y + row * pitch,
                                         x + column * pitch + cell, y + row * pitch + cell))
-            pieces = (local & cells).sized(-half).sized(half).snapped(GRID, GRID)
+            pieces = (local & cells).sized(-half).sized(half).snapped(GRID, GRID).merged()
+            neighbours = (drawn + placed) & db.Region(window.enlarged(pitch, pitch))
+            pieces = rule_clean(pieces, neighbours, dbu)
             count += pieces.count()
             top.shapes(filler).insert(pieces)
     return count
+
+
+def rule_clean(pieces, neighbours, dbu):
+    """The pieces that break no filler rule, measured as the deck measures them.
+
+    Two offset parts of one piece can meet at a corner less than the least width apart, and a
+    piece beside a pad's slanted metal can come nearer than the space, since the keep-out
+    was sized with cut corners. Such pieces are dropped whole (MnFil.a1, MnFil.b, MFil.c)."""
+    width = round(FILLER_WIDTH / dbu)
+    space = round(FILLER_SPACE / dbu)
+    euclidian = db.Metrics.Euclidian
+    markers = db.Region()
+    markers += pieces.width_check(width, False, euclidian).polygons(1)
+    markers += pieces.space_check(space, False, euclidian).polygons(1)
+    markers += neighbours.separation_check(pieces, space, False, euclidian).polygons(1)
+    return pieces.not_interacting(markers)
 
 
 def window_densities(layout, top, die, path):
