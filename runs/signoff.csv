@@ -11,7 +11,7 @@ sfm_chip,exceptions,33
 sfm_chip,hold_slack_ns,0.067111
 sfm_chip,max_delays_ns,146.95
 sfm_chip,period_ns,8.695
-sfm_chip,power_mw,18.4328
+sfm_chip,power_mw,74.5774
 sfm_chip,setup_slack_ns,0.165837
 sfm_chip,synth_cells,37773
 sfm_chip,timed_endpoints,36596
