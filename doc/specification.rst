@@ -1025,12 +1025,15 @@ Mutants
 -------
 
 Sign-off's mutant check draws mutants, single changes of the RTL, and runs
-the twelve bench runs against each of them. A draw of 30 over all
-modules must have 26 caught, and a draw of 20 in the control logic 14. The
-last mutant check, in the landing check on the RTL with the host-event gates,
-caught 27 of 30 and 17 of 20. No pin can show the first five survivors
-below. The sixth is caught by the committed testbench but not yet by the
-mutant check.
+the twelve bench runs and the five runs of the BIST fault bench against each
+of them. A draw of 30 over all modules must have 26 caught, and a draw of 20
+in the control logic 14. On the committed testbenches (signoff-fn-4) it
+caught 26 of 30 and 20 of 20, and proved three more of the first draw and one
+of the second equivalent. The chip testbench alone, which is what binds at a
+release, catches 26 of 30 (86.7%) and 18 of 20 (90%). The BIST fault bench
+catches the two control mutants that survived before it (the DRAIN case match
+of ``bist_controller`` inverted, and ``bist_op[0]`` stuck at 1 in the
+``u_harm`` collar). No pin can show the three survivors below.
 
 .. list-table::
    :header-rows: 1
@@ -1040,6 +1043,13 @@ mutant check.
      - Mutant
      - Why it survives
    * - All
+     - ``u_smp_reset`` test multiplexer input A1 (``rst_n``) stuck at 0
+     - It holds the sample port in reset while ``test_mode`` is high. In
+       test mode ``spi_cs_n`` has no effect, so no register can be read,
+       and the RTL has no scan chains. The scan shift and capture checks on
+       the routed netlist shift chain 14 through those registers, but the
+       mutant check runs only the RTL benches.
+   * - All
      - ``u_harm`` A_BIST_REN stuck at 1
      - During a BIST write the macro also writes through to its output. The
        wrapper loads its read register only in the cycle after a read, and
@@ -1048,25 +1058,6 @@ mutant check.
      - ``u_bes32`` A_ADDR bit 4 inverted
      - The table load writes and the engine reads through the same pins, so
        the rows are only permuted. BIST uses its own address pins.
-   * - All
-     - ``model_unit`` constant in ``depth_index < 0``
-     - Both arms give address 0 for index 0, so the mutant is equivalent.
-   * - Control
-     - ``u_harm`` collar ``bist_op[0]`` stuck at 1
-     - The write and the compare take the same background, so BIST still
-       passes, and the next table load rewrites the contents.
-   * - Control
-     - ``bist_controller`` DRAIN case match inverted
-     - It changes BIST_RESULT only when a memory fails, and no pin makes a
-       memory fail.
-   * - Control
-     - ``sample_port`` ``table_entry[16]`` stuck at 1
-     - A table load then starts without its frame. The mutant check ran on
-       the testbench before the last step of races (a load that sees no
-       frame) was added. Against that step, on a copy of the RTL with this
-       mutant, races fails because STATUS shows TABLE_VALID and TABLE_DONE
-       where TABLE_BUSY is expected. The mutant check has not been run
-       again on the committed testbench, so 17 of 20 stays its figure.
 
 Sign-off
 --------

@@ -18,9 +18,15 @@ same, north and south pad straps        5_global_route n/a       n/a      n/a   
 pin-edge port budgets, shift repair     6_final        -0.047    -0.05    +0.075 (ideal)   0           0     940,902      sdc-ports
 propagated clocks, pad straps in slots  6_final        +0.692    0        +0.096           0           0     954,989      signoff
 freeze RTL (44ed201), signoff-3         6_final        +0.610    0        +0.067           0           0     952,760      signoff, idle-power
+gap fill in blocks under 50%, drc-4     GDS            +0.610    0        +0.067           0           0     952,760      fill-density
+gap fill under 35%, rule-clean pieces   GDS            +0.610    0        +0.067           0           0     952,760      fill-density, supply-sources
+netlist against RTL alone, rtl-1        6_final        n/a       n/a      n/a              0           0     952,760      rtl-check
+clean checkout, signoff-4               GDS            +0.610    0        +0.067           0           0     952,761      closing
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
-The last row's WNS and hold are signoff-3's (func, slow setup and fast hold). The WNS of the two rows above it is the flow's own extraction. The second to last was timed with
+The last four rows share the freeze layout's DEF, since after signoff-3 only the metal fill
+of the GDS changed, and their WNS and hold are sign-off's (func, slow setup and fast hold).
+The freeze row's WNS and hold are signoff-3's. The WNS of the two rows above it is the flow's own extraction. The second to last was timed with
 ideal clocks behind the tree (a fault of that build, see the sign-off record), and its worst
 paths are the ``rst_n`` bound. The last row is the layout of signoff-2: its sign-off figures
 are in ``signoff.rst`` (func setup +0.630 ns slow, hold +0.070 ns fast), with 0 router
