@@ -1,11 +1,12 @@
 Hand-off views read back
 ========================
 
-``make handoff`` and ``make handoff-check`` ran on the layout of commit d543b3e (the HEAD at the
-time of the run). Its layout inputs are those of commit 2cb5dde, so the views are those of the
-signoff-3 layout, and the parasitics are those of the signoff-3 run on it. The work tree held
-uncommitted changes, which the manifest lists, so the lead runs both targets again on the final
-layout. ``make handoff`` took 11 s and ``make handoff-check`` 54 s, three sessions at a time.
+``make handoff`` and ``make handoff-check`` ran in the clean checkout of commit a3c1597 after
+signoff-4, on its build and with the parasitics of that run. The manifest records the commit
+and a clean tree. The read-back passed 86 checks and failed none, with the same figures as
+the first trial of the two targets on the signoff-3 layout, whose DEF the final layout shares.
+``make handoff`` took about a minute and ``make handoff-check`` under two, beside the release
+run of the sign-off command.
 
 What was read
 -------------

@@ -94,6 +94,9 @@ pad rail that its current crosses to get there adds nothing to the drop, and
 at every pad the path from bond pad to rail is outside the analysis, which
 starts at ideal sources on the straps.
 The missing VDD strap in front of ``u_pad_vdd_w`` has not been mended in the
-grid script. The new configuration was validated and run from a scratch copy
-with the build paths of this layout, and has not yet been part of a full
-sign-off run.
+grid script.
+
+The committed configuration also adds the SRAMs' counted access power to each
+SRAM instance (``macro_mw``, 10.6 mW in all against the 1.2 mW that the duty-weighted
+analysis gives). With it, the whole sign-off run signoff-4 gives 3.14 mV (0.26%) on VDD
+at (1498, 1202) um and 2.81 mV (0.23%) on VSS at (1518, 1199) um, against 19.2 mV.
