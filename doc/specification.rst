@@ -705,8 +705,12 @@ one typical energy per access.
      - 38.2%
      - 40% at most
 
-Both ratios now meet their targets. The idle margin is only 0.7 points, and
-most of what is left in idle is the clock buffers ahead of the gates. The
+Both ratios meet their targets. On the signed-off layout (signoff-4) the
+power script gives 14.8% for idle and 38.5% for quarter load, because that
+layout was rebuilt after this measurement with the reset bypass multiplexers,
+and the idle margin is only 0.2 points. Most of what is left in idle is the
+clock buffers ahead of the gates (2.66 of 5.47 mW). The document "Power and IR
+drop" gives the figures of each run. The
 planning estimates were about 72 mW (60 mA) at full load, idle near 7% and
 quarter load near 30% of full load. The idle estimate left out the clock tree
 ahead of the gates and the registers on its root. Full-load core power on the
