@@ -706,9 +706,10 @@ one typical energy per access.
      - 40% at most
 
 Both ratios meet their targets. On the signed-off layout (signoff-4) the
-power script gives 14.8% for idle and 38.5% for quarter load, because that
-layout was rebuilt after this measurement with the reset bypass multiplexers,
-and the idle margin is only 0.2 points. Most of what is left in idle is the
+power script gives 14.8% for idle and 38.5% for quarter load, so the idle
+margin is only 0.2 points. That layout was built after this measurement, with
+the reset bypass multiplexers and a longer testbench in between, and the
+difference was not traced further. Most of what is left in idle is the
 clock buffers ahead of the gates (2.66 of 5.47 mW). The document "Power and IR
 drop" gives the figures of each run. The
 planning estimates were about 72 mW (60 mA) at full load, idle near 7% and

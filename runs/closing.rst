@@ -91,9 +91,9 @@ stage changed.
 
 Idle power is the tightest target. The power script had given 14.3% on the layout that first
 carried the host-event clock gates, and gives 14.8% on this one, 0.2 points under the limit.
-The freeze layout was rebuilt after that measurement with the reset bypass multiplexers and
-the later bench, and the clock tree in front of the gates (2.66 mW of the 5.47 mW idle cell
-power) is most of what is left. Moving the gates up the tree would give their enable paths
+The freeze layout was built after that measurement, with the reset bypass multiplexers and
+a longer testbench in between, and the difference was not traced further. The clock tree in
+front of the gates (2.66 mW of the 5.47 mW idle cell power) is most of what is left. Moving the gates up the tree would give their enable paths
 the tree's 3 ns of insertion delay less time, and was not tried on the signed-off layout.
 
 Not checked
