@@ -22,6 +22,7 @@ gap fill in blocks under 50%, drc-4     GDS            +0.610    0        +0.067
 gap fill under 35%, rule-clean pieces   GDS            +0.610    0        +0.067           0           0     952,760      fill-density, supply-sources
 netlist against RTL alone, rtl-1        6_final        n/a       n/a      n/a              0           0     952,760      rtl-check
 clean checkout, signoff-4               GDS            +0.610    0        +0.067           0           0     952,761      closing
+release run on a3c1597                  GDS            +0.610    0        +0.067           0           0     952,761      release-1.0
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The last four rows share the freeze layout's DEF, since after signoff-3 only the metal fill

@@ -85,6 +85,13 @@ figure:
   arc, so board timing of the result bus comes from the interface figures
   (`doc/integration.rst`, known limits).
 
+### Release 1.0
+
+Release 1.0 is commit a3c1597. `make signoff` from a clean checkout of it gave
+the figures above (signoff-4), and `signoff run signoff/sfm_chip.toml
+--release` on that checkout then printed SIGNOFF PASS, with nothing open
+(`runs/release-1.0.rst`). Later commits change only documents and records.
+
 ### RTL freeze
 
 RTL freeze is declared at commit 44ed201. At freeze the scan-inserted netlist
