@@ -42,6 +42,18 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
 }
 if {[llength $sram_clocks] != 18} { error "power: found [expr {[llength $sram_clocks] / 2}] SRAMs, not 9" }
 
+# per-instance table, in the columns of the sign-off command's power table so that the two can
+# be compared cell by cell
+proc write_instance_power {path} {
+    set table [open $path w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst [sta::network_leaf_instances] {
+        set name [string map {\\ {}} [get_full_name $inst]]
+        puts $table [join [list $name [get_property $inst ref_name] {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+    }
+    close $table
+}
+
 # one report per run
 # The SRAMs' access energy hangs on their clock pins under conditions on A_MEN, A_WEN and
 # A_REN, which the analysis weights by each pin's duty rather than by its state at the clock
@@ -53,6 +65,7 @@ foreach run $::env(POWER_RUNS) {
     read_saif -scope sfm_chip_tb/dut $activity
     report_activity_annotation > $out_dir/${run}_annotation.txt
     report_power -digits 6 > $out_dir/${run}_power.txt
+    write_instance_power $out_dir/${run}_instances.tsv
     set_power_activity -pins $sram_clocks -density 0 -duty 0
     report_power -digits 6 > $out_dir/${run}_power_no_sram_clock.txt
     puts "Power: $run done"

@@ -4,6 +4,10 @@ design = "design.json"
 # tool time-outs times four: the netlist-against-RTL check had no verdict after 55 minutes at one
 patience = 4
 
+# bench run whose activity the power check reads: -D power_run=idle measures the idle window
+[vars]
+power_run = "workload"
+
 [files]
 synth = "build/sfm_chip/1_synth.v"
 odb = "build/sfm_chip/6_final_signoff.odb"
@@ -81,6 +85,7 @@ reason = "The layout swaps every flip-flop for its scan twin and stitches sixtee
 # One source at each core supply pad, where its core rail meets the strap of its net, in the
 # included file that scripts/power_sources.py writes from the final DEF (make power-sources).
 [power]
+workload = "test=$power_run"
 # the sustained full-load window of the workload run, which the testbench prints
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
