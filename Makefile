@@ -209,6 +209,19 @@ power-doc:
 
 .PHONY: power-sources power-doc
 
+# the power script's per-instance table of a run against the sign-off command's, and the run's
+# cell power by clock branch and tree level
+SIGNOFF_POWER ?= build/signoff/$(DESIGN)/power
+POWER_RUN ?= workload
+.PHONY: power-compare power-breakdown
+power-compare:
+	$(PYTHON) scripts/power_compare.py --ours $(VERIFY_DIR)/power/$(POWER_RUN)_instances.tsv \
+	    --signoff $(SIGNOFF_POWER)/instances.tsv --run $(POWER_RUN)
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --netlist $(VERIFY_NETLIST) --power $(VERIFY_DIR)/power/$(POWER_RUN)_instances.tsv \
+	    --activity $(VERIFY_DIR)/power/$(POWER_RUN)_nets.saif --run $(POWER_RUN) --out $(VERIFY_DIR)/power/$(POWER_RUN)_breakdown.txt
+
 # hand-off views of the signed-off layout into HANDOFF_DIR, with sign-off's parasitics of the same
 # layout: GDS, abstract LEF, netlists, SPEF and a timing model for each corner, SDC of each mode
 HANDOFF_DIR ?= build/handoff
