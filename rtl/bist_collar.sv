@@ -12,6 +12,7 @@ module bist_collar #(
   input  logic          input_clk,
   input  logic          rst_n,
   input  logic          test_mode,
+  input  logic          scan_en,
 
   input  logic          bist_run,
   input  logic [AW-1:0] bist_addr,
@@ -48,13 +49,23 @@ module bist_collar #(
   logic [DW-1:0] din_q;
   logic [DW-1:0] expected;
   logic          mismatch;
+  logic          control_clk;
 
   // The background is a checkerboard that flips on odd addresses
   assign invert       = bist_op[0] ^ bist_addr[0];
   assign bist_request = bist_run & bist_op[2];
 
+  // The control and compare registers hold still outside BIST. The background
+  // flags may then go stale, but they are read only behind a check that BIST set.
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (bist_run | en_q | men_q | ren_q | check_read | check_compare | bist_fail),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
   // Control pin registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       en_q     <= 1'b0;
       men_q    <= 1'b0;
@@ -86,7 +97,7 @@ module bist_collar #(
   assign bist_read       = ren_q;
 
   // Expected data follows the read through the macro and the output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_read     <= 1'b0;
       check_compare  <= 1'b0;
@@ -104,7 +115,7 @@ module bist_collar #(
   assign expected = invert_compare ? ~BACKGROUND : BACKGROUND;
   assign mismatch = check_compare & (read_data != expected);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (!bist_run) begin

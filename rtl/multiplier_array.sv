@@ -109,6 +109,7 @@ module multiplier_array
     .clk              (clk),
     .unit_clk         (unit_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .offer_valid      (offer_valid),
     .offer_channel    (offer_channel),
     .channel_enable   (channel_enable),
@@ -313,12 +314,15 @@ module multiplier_array
   end
 
   // operand select per multiplier
+  // A product's operands are selected only while its update is in flight, so that the muxes
+  // hold still between updates instead of passing delay-line taps that no register takes.
   always_comb begin
     for (int m = 0; m < NUM_MULT; m++) begin
       own_a[m] = '0;
       own_b[m] = '0;
       for (int p = 0; p < PRODUCT_COUNT; p++) begin
-        if (multiplier_of(C, p) == m && slot_phase == 4'(phase_of(issue_time(C, p), II))) begin
+        if (multiplier_of(C, p) == m && slot_phase == 4'(phase_of(issue_time(C, p), II))
+            && stage_valid[stage_of(issue_time(C, p), II)]) begin
           if (owner_a(p) == OWNER_ARRAY) begin
             own_a[m] = array_a[p];
           end

@@ -84,6 +84,7 @@ module register_file (
   logic [1:0]  drop_increment;
   logic [16:0] drop_sum;
   logic [15:0] drop_count;
+  logic        drop_clk;
   logic        table_done_flag;
   logic        bist_done_flag;
   logic        bist_fail_flag;
@@ -201,7 +202,15 @@ module register_file (
   assign drop_increment = 2'(drop_pulse) + 2'(reject_pulse) + 2'(overflow_pulse);
   assign drop_sum       = {1'b0, drop_count} + {15'd0, drop_increment};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The counter is clocked only when it can change
+  clock_gate u_drop_gate (
+    .clk       (clk),
+    .enable    (drop_event | (write_command & write_data[2])),
+    .scan_en   (scan_en),
+    .gated_clk (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= 16'd0;
     end else if (write_command & write_data[2]) begin

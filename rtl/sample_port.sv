@@ -19,6 +19,7 @@ module sample_port (
   input  logic [15:0] smp_data,
 
   input  logic        slot_strobe,
+  input  logic        prefetch_valid,
   input  logic [7:0]  theta_now,
   output logic        offer_valid,
   output logic [5:0]  offer_channel,
@@ -247,8 +248,25 @@ module sample_port (
   always_ff @(posedge clk) begin
     if (offer) begin
       offer_channel <= head_entry[21:16];
-      offer_sample  <= {~head_entry[15], head_entry[14:0]};
-      offer_theta   <= theta_entry[head[2:0]];
+    end
+  end
+
+  // The sequencer accepts an offer only for its prefetched channel, and only if that channel
+  // was enabled at the last offer, so a sample that it cannot take is not loaded. The channel
+  // tag still moves with every offer, which keeps the prefetch walking over disabled channels.
+  logic offer_clk;
+
+  clock_gate u_offer_gate (
+    .clk       (clk),
+    .enable    (offer & prefetch_valid),
+    .scan_en   (scan_en),
+    .gated_clk (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    if (offer & prefetch_valid) begin
+      offer_sample <= {~head_entry[15], head_entry[14:0]};
+      offer_theta  <= theta_entry[head[2:0]];
     end
   end
 

@@ -151,6 +151,7 @@ module sfm_core #(
     .smp_frame      (smp_frame),
     .smp_data       (smp_data),
     .slot_strobe    (slot_strobe),
+    .prefetch_valid (prefetch_valid),
     .theta_now      (theta_now),
     .offer_valid    (offer_valid),
     .offer_channel  (offer_channel),

@@ -85,6 +85,7 @@ module sram_256x64 (
     .input_clk       (input_clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .bist_run        (bist_run),
     .bist_addr       (bist_addr),
     .bist_op         (bist_op),

@@ -52,11 +52,20 @@ module sram_access #(
   logic          ren_q;
   logic          read_pending;
   logic          read_clk;
+  logic          control_clk;
   logic [AW-1:0] addr_q;
   logic [DW-1:0] din_q;
 
+  // The control registers are clocked only while a request or a read is on its way
+  clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (access | men_q | ren_q | read_pending | bist_read | ~ready),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
   // Nothing is taken until the wrapper has left reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
@@ -72,7 +81,7 @@ module sram_access #(
   assign write       = eng_req ? eng_we : host_we;
 
   // Control pin registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       men_q        <= 1'b0;
       wen_q        <= 1'b0;

@@ -239,7 +239,8 @@ module state_unit
     for (int m = 0; m < NUM_MULT; m++) begin
       state_operand_a[m] = '0;
       for (int p = 0; p < PRODUCT_COUNT; p++) begin
-        if (multiplier_of(C, p) == m && slot_phase == 4'(phase_of(issue_time(C, p), II)) && owner_a(p) == OWNER_STATE) begin
+        if (multiplier_of(C, p) == m && slot_phase == 4'(phase_of(issue_time(C, p), II))
+            && stage_valid[stage_of(issue_time(C, p), II)] && owner_a(p) == OWNER_STATE) begin
           state_operand_a[m] = state_a[p];
         end
       end

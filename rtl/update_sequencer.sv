@@ -10,6 +10,7 @@ module update_sequencer
   input  logic                       clk,
   input  logic                       unit_clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       offer_valid,
   input  logic [5:0]                 offer_channel,
   input  logic [63:0]                channel_enable,
@@ -42,6 +43,7 @@ module update_sequencer
   logic        reject;
   logic [5:0]  next_channel;
   logic [63:0] fresh;
+  logic        fresh_clk;
 
   // grid and slot counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -93,7 +95,15 @@ module update_sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // With every channel off and every flag set, the flags cannot change
+  clock_gate u_fresh_gate (
+    .clk       (clk),
+    .enable    ((|channel_enable) | ~(&fresh)),
+    .scan_en   (scan_en),
+    .gated_clk (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= '1;
     end else begin

@@ -24,7 +24,7 @@ module tb_sample;
   sample_port dut (
     .clk(clk), .rst_n(rst_n), .chip_rst_n(chip_rst_n), .test_mode(1'b0), .scan_en(1'b0),
     .smp_clk(smp_clk), .smp_frame(smp_frame), .smp_data(smp_data),
-    .slot_strobe(slot_strobe), .theta_now(theta_now),
+    .slot_strobe(slot_strobe), .prefetch_valid(1'b1), .theta_now(theta_now),
     .offer_valid(offer_valid), .offer_channel(offer_channel), .offer_sample(offer_sample),
     .offer_theta(offer_theta), .drop_pulse(drop_pulse), .overflow_pulse(overflow_pulse),
     .table_start(table_start), .table_busy(table_busy), .table_done(table_done),
