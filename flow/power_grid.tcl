@@ -114,11 +114,15 @@ $pad_via setViaParams $via_params
 
 proc ring_segment {net side} {
     set core [$::block getCoreArea]
+    set row [expr {$side in {north south}}]
+    set layer [if {$row} { set ::topmetal2 } else { set ::topmetal1 }]
     set segment ""
     foreach wire [[$::block findNet $net] getSWires] {
         foreach box [$wire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $::topmetal2 || [$box getDX] < [$core dx]} continue
-            if {($side eq "north" && [$box yMin] >= [$core yMax]) || ($side eq "south" && [$box yMax] <= [$core yMin])} {
+            if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+            if {$row ? [$box getDX] < [$core dx] : [$box getDY] < [$core dy]} continue
+            if {($side eq "north" && [$box yMin] >= [$core yMax]) || ($side eq "south" && [$box yMax] <= [$core yMin])
+                || ($side eq "west" && [$box xMax] <= [$core xMin]) || ($side eq "east" && [$box xMin] >= [$core xMax])} {
                 set segment $box
             }
         }
@@ -195,3 +199,130 @@ foreach side {north south} {
     }
 }
 puts "Power grid: $pad_straps pads in the north and south rows joined to the ring"
+
+# own strap of every core supply pad
+# pdngen can lay a strap of the other net in front of a supply pad, as it does with a 20 um VSS
+# strap in front of u_pad_vdd_w, whose current then runs along the pad rail to a neighbour's
+# strap. A core supply pad with no strap of its net between its rail and the ring gets a 12 um
+# one here, on the first top metal that has room for it in front of the pad. It keeps 5 um from
+# every other supply shape, the kit's spacing for lines over 5 um wide that run side by side
+# for more than 50 um (TM2.bR).
+set clearance [expr {round(5.0 * $dbu)}]
+set step [expr {round(0.48 * $dbu)}]
+set supply_pads 0
+set added_straps 0
+foreach net {VDD VSS} {
+    set supply_net [$block findNet $net]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $supply_master($net)} continue
+        incr supply_pads
+        set box [$inst getBBox]
+        if {[$box xMax] <= [$core xMin]} {
+            set side west
+        } elseif {[$box xMin] >= [$core xMax]} {
+            set side east
+        } elseif {[$box yMax] <= [$core yMin]} {
+            set side south
+        } else {
+            set side north
+        }
+
+        # The rail is the pad's TopMetal1 pin of the net nearest the core. Pins of other nets
+        # are kept clear of.
+        set rail ""
+        set pins {}
+        set transform [$inst getTransform]
+        foreach iterm [$inst getITerms] {
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    set rect [$shape getBox]
+                    $transform apply $rect
+                    if {[$iterm getNet] ne $supply_net} {
+                        lappend pins [list [$shape getTechLayer] $rect]
+                    } elseif {[$shape getTechLayer] eq $topmetal1} {
+                        set distance [expr {abs([$rect xCenter] - [$core xCenter]) + abs([$rect yCenter] - [$core yCenter])}]
+                        if {$rail eq "" || $distance < $rail_distance} {
+                            set rail $rect
+                            set rail_distance $distance
+                        }
+                    }
+                }
+            }
+        }
+        if {$rail eq ""} { error "power grid: [$inst getName] has no $net pin on TopMetal1" }
+
+        set ring_box [ring_segment $net $side]
+        set ring [$ring_box getBox]
+        set own 0
+        foreach wire [$supply_net getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape isVia] || [$shape getTechLayer] ni [list $topmetal1 $topmetal2]} continue
+                if {[[$shape getBox] overlaps $rail] && [[$shape getBox] overlaps $ring]} { set own 1 }
+            }
+        }
+        if {$own} continue
+
+        # The strap crosses the ring and covers the rail, and slides along the pad.
+        if {$side in {north south}} {
+            set low [expr {min([$rail yMin], [$ring yMin])}]
+            set high [expr {max([$rail yMax], [$ring yMax])}]
+            set first [expr {[$box xMin] + round(4.0 * $dbu)}]
+            set last [expr {[$box xMax] - round(4.0 * $dbu)}]
+        } else {
+            set low [expr {min([$rail xMin], [$ring xMin])}]
+            set high [expr {max([$rail xMax], [$ring xMax])}]
+            set first [expr {[$box yMin] + round(4.0 * $dbu)}]
+            set last [expr {[$box yMax] - round(4.0 * $dbu)}]
+        }
+        set placed ""
+        foreach layer [list $topmetal2 $topmetal1] {
+            set zones {}
+            foreach pin $pins {
+                if {[lindex $pin 0] eq $layer} { lappend zones [lindex $pin 1] }
+            }
+            foreach other {VDD VSS} {
+                foreach wire [[$block findNet $other] getSWires] {
+                    foreach shape [$wire getWires] {
+                        if {$shape ne $ring_box && [blocks_layer $shape $layer]} { lappend zones [$shape getBox] }
+                    }
+                }
+            }
+            set zones [lmap rect $zones {
+                set zone [odb::Rect]
+                $rect bloat $clearance $zone
+                set zone
+            }]
+            for {set along $first} {$along + $pad_strap_width <= $last} {incr along $step} {
+                set strap [odb::Rect]
+                if {$side in {north south}} {
+                    $strap init $along $low [expr {$along + $pad_strap_width}] $high
+                } else {
+                    $strap init $low $along $high [expr {$along + $pad_strap_width}]
+                }
+                set clear 1
+                foreach zone $zones {
+                    if {[$zone overlaps $strap]} { set clear 0; break }
+                }
+                if {$clear} {
+                    set placed $layer
+                    break
+                }
+            }
+            if {$placed ne ""} break
+        }
+        if {$placed eq ""} { error "power grid: no room for a $net strap in front of [$inst getName]" }
+
+        set wire [odb::dbSWire_create $supply_net ROUTED]
+        odb::dbSBox_create $wire $placed [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax] STRIPE
+        foreach end [list $rail $ring] end_layer [list $topmetal1 [$ring_box getTechLayer]] {
+            if {$end_layer eq $placed} continue
+            set crossing [odb::Rect]
+            $strap intersection $end $crossing
+            odb::dbSBox_create $wire $pad_via [$crossing xCenter] [$crossing yCenter] STRIPE
+        }
+        puts [format "Power grid: %s strap for %s on %s at %.2f um" $net [$inst getName] [$placed getName] \
+            [expr {($along + $pad_strap_width / 2) / double($dbu)}]]
+        incr added_straps
+    }
+}
+puts "Power grid: $supply_pads core supply pads, $added_straps given a strap of their own net"
