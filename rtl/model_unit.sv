@@ -590,14 +590,17 @@ module model_unit
     model_a[P_UPDATE_AMPLITUDE] = 24'(signed'(innovation_view[tap(W_INNOVATION, issue_time(C, P_UPDATE_AMPLITUDE), II) + 1]));
   end
 
-  // operand select per multiplier, only while the product's update is in flight
+  // operand select per multiplier, parked between updates
+  logic [3:0] operand_phase;
+
+  assign operand_phase = (|stage_valid) ? slot_phase : 4'hF;
+
   always_comb begin
     for (int m = 0; m < NUM_MULT; m++) begin
       model_operand_a[m] = '0;
       model_operand_b[m] = '0;
       for (int p = 0; p < PRODUCT_COUNT; p++) begin
-        if (multiplier_of(C, p) == m && slot_phase == 4'(phase_of(issue_time(C, p), II))
-            && stage_valid[stage_of(issue_time(C, p), II)]) begin
+        if (multiplier_of(C, p) == m && operand_phase == 4'(phase_of(issue_time(C, p), II))) begin
           if (owner_a(p) == OWNER_MODEL) begin
             model_operand_a[m] = model_a[p];
           end

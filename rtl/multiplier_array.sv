@@ -314,15 +314,18 @@ module multiplier_array
   end
 
   // operand select per multiplier
-  // A product's operands are selected only while its update is in flight, so that the muxes
-  // hold still between updates instead of passing delay-line taps that no register takes.
+  // With no update in flight the select phase is parked on a value that matches no product, so
+  // the multiplexers hold still instead of passing delay-line taps that no register takes.
+  logic [3:0] operand_phase;
+
+  assign operand_phase = (|stage_valid) ? slot_phase : 4'hF;
+
   always_comb begin
     for (int m = 0; m < NUM_MULT; m++) begin
       own_a[m] = '0;
       own_b[m] = '0;
       for (int p = 0; p < PRODUCT_COUNT; p++) begin
-        if (multiplier_of(C, p) == m && slot_phase == 4'(phase_of(issue_time(C, p), II))
-            && stage_valid[stage_of(issue_time(C, p), II)]) begin
+        if (multiplier_of(C, p) == m && operand_phase == 4'(phase_of(issue_time(C, p), II))) begin
           if (owner_a(p) == OWNER_ARRAY) begin
             own_a[m] = array_a[p];
           end

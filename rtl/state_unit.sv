@@ -235,12 +235,16 @@ module state_unit
     state_a[P_PH22] = covariance_view[tap(W_COVARIANCE, issue_time(C, P_PH22), II) + 1][191:168];
   end
 
+  // operand select per multiplier, parked between updates
+  logic [3:0] operand_phase;
+
+  assign operand_phase = (|stage_valid) ? slot_phase : 4'hF;
+
   always_comb begin
     for (int m = 0; m < NUM_MULT; m++) begin
       state_operand_a[m] = '0;
       for (int p = 0; p < PRODUCT_COUNT; p++) begin
-        if (multiplier_of(C, p) == m && slot_phase == 4'(phase_of(issue_time(C, p), II))
-            && stage_valid[stage_of(issue_time(C, p), II)] && owner_a(p) == OWNER_STATE) begin
+        if (multiplier_of(C, p) == m && operand_phase == 4'(phase_of(issue_time(C, p), II)) && owner_a(p) == OWNER_STATE) begin
           state_operand_a[m] = state_a[p];
         end
       end
