@@ -26,6 +26,7 @@ EQUIV = tools/equiv.sh
 SCAN_SHIFT = SIM_EXE=$(SIM_EXE) tools/scan_shift.sh
 SCAN_CAPTURE = SIM_EXE=$(SIM_EXE) tools/scan_capture.sh
 BIST_FAULT = SIM_EXE=$(SIM_EXE) tools/bist_fault.sh
+EDGE_BENCH = SIM_EXE=$(SIM_EXE) tools/edge_bench.sh
 RESET_X = SIM_EXE=$(SIM_EXE) tools/reset_x.sh
 POWER_ACTIVITY = SIM_EXE=$(SIM_EXE) tools/power_activity.sh
 
