@@ -149,7 +149,13 @@ function:
 bist-fault:
 	$(BIST_FAULT) $(BUILD_DIR)/verify/bist_fault
 
-ci: function bist-fault place check equiv early
+# the edges of the clock enables (enable write against a first sample, disable and BIST with
+# updates in flight, table load from idle)
+.PHONY: edge-bench
+edge-bench:
+	$(EDGE_BENCH) $(BUILD_DIR)/verify/edge_bench
+
+ci: function bist-fault edge-bench place check equiv early
 
 clean:
 	rm -rf $(BUILD_DIR)

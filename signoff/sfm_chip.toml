@@ -68,6 +68,20 @@ plusargs = [
   "+fault=u_harm +fault_address=200 +fault_bit=37 +fault_value=1",
 ]
 
+# The edges of the clock enables, from the pins: a channel's first sample swept across the
+# moment its enable write takes effect with every other channel off, the last channels disabled
+# and BIST started with updates in flight, and a table load from idle followed by enables. It
+# uses the kit's SRAM models, as the chip bench does.
+[[extra_bench]]
+top = "edge_tb"
+files = ["tb/edge_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+case=enable_edge",
+  "+case=disable_bist",
+  "+case=table_idle",
+]
+
 # scan lock-up latches
 [[allow]]
 what = "latch"
