@@ -251,12 +251,13 @@ handoff: $(BUILD_DIR)/6_gds.ok $(BUILD_DIR)/6_export.ok
 	done
 	$(PYTHON) scripts/handoff.py manifest --out $(HANDOFF_DIR) --expect $(HANDOFF_VIEWS)
 
-# read-back of the hand-off views, each in the tool that will use it
+# read-back of the hand-off views, each in the tool that will use it, with the result bus against
+# sign-off's timing in SIGNOFF_DIR
 TIMER ?= sta
 OPENROAD ?= openroad
 handoff-check:
 	$(KLAYOUT_PYTHON) scripts/handoff_readback.py --dir $(HANDOFF_DIR) --work $(BUILD_DIR)/handoff_check \
-	    --timer "taskset -c $(LAYOUT_CPUS) $(TIMER)" --openroad "taskset -c $(LAYOUT_CPUS) $(OPENROAD)"
+	    --signoff $(SIGNOFF_DIR) --timer "taskset -c $(LAYOUT_CPUS) $(TIMER)" --openroad "taskset -c $(LAYOUT_CPUS) $(OPENROAD)"
 
 # pad order table of the integration notes, from the final DEF; PAD_TABLE_RUN names the layout
 pad-table: $(BUILD_DIR)/6_final.ok

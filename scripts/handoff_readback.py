@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import hashlib
 import json
+import math
 import os
 import re
 import shlex
@@ -26,8 +27,6 @@ DIE_UM = (2217.0, 2654.0)
 # port's transition. An early output arc is the least delay, which the model keeps apart.
 ARCS = [("output", "spi_miso", "spi_sclk", "rise"), ("output", "spi_miso", "spi_sclk", "fall"),
         ("output_early", "spi_miso", "spi_sclk", "rise"),
-        ("output", "res_frame", "core_clk", "rise"), ("output", "res_data[0]", "core_clk", "fall"),
-        ("output", "res_data[15]", "core_clk", "rise"), ("output_early", "res_data[15]", "core_clk", "fall"),
         ("setup", "smp_data[0]", "smp_clk", "rise"), ("hold", "smp_data[0]", "smp_clk", "fall"),
         ("setup", "smp_frame", "smp_clk", "fall"), ("hold", "smp_frame", "smp_clk", "rise"),
         ("setup", "spi_mosi", "spi_sclk", "rise"), ("hold", "spi_mosi", "spi_sclk", "rise"),
@@ -39,6 +38,14 @@ ARCS = [("output", "spi_miso", "spi_sclk", "rise"), ("output", "spi_miso", "spi_
 # one that tightens the check. 0.3 ns is 1% of the 30 ns that the SPI inputs leave in a period.
 TOLERANCE_NS = 0.02
 PESSIMISM_NS = 0.3
+
+# The result bus is timed in the model from the res_clk pin, and its data-valid window at the
+# rising res_clk edge must agree with sign-off's own slacks of the same outputs within
+# RESULT_TOLERANCE_NS. The model's window is the layout tool's timing of sign-off's SPEF, whose
+# slews differ from sign-off's by a little (0.143 against 0.127 ns at the divider's mux at the
+# slow corner), and the windows were 0.014 ns apart at most on the signed-off layout.
+RESULT_PORTS = [f"res_data[{bit}]" for bit in range(16)] + ["res_frame"]
+RESULT_TOLERANCE_NS = 0.03
 
 failures = []
 
@@ -216,12 +223,110 @@ def compare_arcs(corner, full, model):
               f" ({reference[1]}), {difference:+.3f} ns")
 
 
+def pin_groups(liberty):
+    """Each pin group's text by pin name."""
+    groups = {}
+    for match in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', liberty, re.M):
+        depth, at = 1, match.end()
+        while depth and at < len(liberty):
+            depth += {"{": 1, "}": -1}.get(liberty[at], 0)
+            at += 1
+        groups[match.group(1)] = liberty[match.end():at]
+    return groups
+
+
+def timing_groups(pin):
+    found = []
+    for match in re.finditer(r"timing\(\)\s*\{", pin):
+        depth, at = 1, match.end()
+        while depth and at < len(pin):
+            depth += {"{": 1, "}": -1}.get(pin[at], 0)
+            at += 1
+        body = pin[match.end():at]
+        related = re.search(r'related_pin\s*:\s*"([^"]+)"', body)
+        kind = re.search(r"timing_type\s*:\s*(\w+)", body)
+        found.append((related.group(1) if related else None, kind.group(1) if kind else None, "sdf_cond" in body))
+    return found
+
+
+def read_result_arcs(corner, liberty):
+    """The model must time the result bus from the falling edge of its res_clk pin, early and late."""
+    groups = pin_groups(liberty)
+    clock = timing_groups(groups.get("res_clk", ""))
+    check(("core_clk", "rising_edge", False) in clock, f"liberty {corner}: res_clk has an arc from core_clk")
+    wrong = []
+    for port in RESULT_PORTS:
+        if sorted(timing_groups(groups.get(port, ""))) != [("res_clk", "falling_edge", False),
+                                                         ("res_clk", "falling_edge", True)]:
+            wrong.append(port)
+    check(not wrong, f"liberty {corner}: {len(RESULT_PORTS) - len(wrong)} of {len(RESULT_PORTS)} result outputs"
+          " with an early and a late arc from the falling edge of res_clk, and no other"
+          + (f", not: {', '.join(wrong[:4])}" if wrong else ""))
+
+
+def signoff_windows(signoff, corner):
+    """Data-valid time before and after the rising res_clk edge of each result output, from sign-off's
+    own slacks and the output delays and uncertainty it timed them with."""
+    path = os.path.join(signoff, "timing", "func", corner, "sta.tsv")
+    slacks, delays, uncertainty = {}, {}, {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "slack" and fields[2] in ("output setup", "output hold"):
+                slacks[(fields[5], fields[1])] = min(float(fields[4]), slacks.get((fields[5], fields[1]), math.inf))
+            elif fields[:2] == ["sdc", "set_output_delay"] and "clocks:res_clk_pin" in fields:
+                side = "max" if "-max" in fields else "min"
+                delays[(fields[-1].removeprefix("ports:"), side)] = float(fields[2])
+            elif fields[:2] == ["sdc", "set_clock_uncertainty"] and fields[-1] == "res_clk_pin":
+                uncertainty["max" if fields[2] == "-setup" else "min"] = float(fields[3])
+    windows = {}
+    for port in RESULT_PORTS:
+        windows[port] = (slacks[(port, "max")] + delays[(port, "max")] + uncertainty["max"],
+                         slacks[(port, "min")] + uncertainty["min"] - delays[(port, "min")])
+    return windows
+
+
+def compare_result(corner, text, reference):
+    """Window of each result output in the model's board against sign-off's, and the figures of the bus."""
+    clock = [float(value) for value in values(text, "result_clock")[0]]
+    model = {}
+    for fields in values(text, "result"):
+        figures = [float(value) for value in fields[1:]]
+        if all(math.isfinite(value) and abs(value) < 1e6 for value in figures):
+            model[fields[0]] = figures
+    differences, missing = [], []
+    for port in RESULT_PORTS:
+        if port not in model:
+            missing.append(port)
+            continue
+        before, after = min(model[port][0:2]), min(model[port][2:4])
+        differences += [before - reference[port][0], after - reference[port][1]]
+    worst = max(differences, key=abs, default=math.nan)
+    agreed = not missing and abs(worst) <= RESULT_TOLERANCE_NS
+    check(agreed, f"result {corner}: data-valid window of {len(RESULT_PORTS) - len(missing)} outputs against"
+          f" sign-off's, worst {worst:+.3f} ns" + (f", no path to {', '.join(missing[:4])}" if missing else ""))
+    if not agreed:
+        return
+
+    # Counted from the falling edge at the pin, an output changes at the latest the low time of
+    # res_clk less its time before the next rising edge, and at the earliest its time after the
+    # last rising edge less the high time.
+    rise, fall, period = clock
+    high = fall - rise
+    before = min(min(model[port][0:2]) for port in RESULT_PORTS)
+    after = min(min(model[port][2:4]) for port in RESULT_PORTS)
+    print(f"      result {corner}: res_clk high for {high:.3f} ns of {period:.3f} ns at its pin, outputs change"
+          f" {after - high:+.3f} to {period - high - before:+.3f} ns after its falling edge, valid from"
+          f" {before:.3f} ns before to {after:.3f} ns after its rising edge")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="hand-off folder")
     parser.add_argument("--work", required=True, help="folder for the sessions' logs")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--signoff", required=True, help="output folder of the sign-off run on the same layout")
     parser.add_argument("--jobs", type=int, default=3)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
@@ -238,10 +343,11 @@ def main():
             jobs[f"{mode}_{corner}"] = (arguments.timer, "design", {"corner": corner, "sdc": sdc})
         jobs[f"netlist_arcs_{corner}"] = (arguments.timer, "design",
                                           {"corner": corner, "sdc": "sfm_chip_func_model.sdc", "arcs": arcs})
-        jobs[f"model_arcs_{corner}"] = (arguments.timer, "model",
-                                        {"corner": corner, "arcs": arcs,
-                                         "liberty": os.path.abspath(os.path.join(views, f"sfm_chip_{corner}.lib")),
-                                         "board": os.path.abspath(os.path.join(arguments.work, "sfm_chip_board.v"))})
+        board_settings = {"corner": corner,
+                          "liberty": os.path.abspath(os.path.join(views, f"sfm_chip_{corner}.lib")),
+                          "board": os.path.abspath(os.path.join(arguments.work, "sfm_chip_board.v"))}
+        jobs[f"model_arcs_{corner}"] = (arguments.timer, "model", dict(board_settings, arcs=arcs))
+        jobs[f"result_{corner}"] = (arguments.timer, "model", dict(board_settings, result=" ".join(RESULT_PORTS)))
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         futures = {name: pool.submit(session, tool, part, views, arguments.work, name, **settings)
                    for name, (tool, part, settings) in jobs.items()}
@@ -259,9 +365,21 @@ def main():
                 cells, _ = read_design(texts[f"{mode}_{corner}"], corner, mode)
             except (IndexError, ValueError):
                 check(False, f"{mode} {corner}: no timing figures")
-        model_ports = set(re.findall(r'^\s*pin\("([^"]+)"\)', open(os.path.join(views, f"sfm_chip_{corner}.lib")).read(), re.M))
+        with open(os.path.join(views, f"sfm_chip_{corner}.lib")) as handle:
+            liberty = handle.read()
+        model_ports = set(re.findall(r'^\s*pin\("([^"]+)"\)', liberty, re.M))
         check(model_ports == signals, f"liberty {corner}: {len(model_ports)} pins, as in the abstract")
         compare_arcs(corner, arc_figures(texts[f"netlist_arcs_{corner}"]), arc_figures(texts[f"model_arcs_{corner}"]))
+        read_result_arcs(corner, liberty)
+        try:
+            reference = signoff_windows(arguments.signoff, corner)
+        except (OSError, KeyError, ValueError, IndexError) as error:
+            check(False, f"result {corner}: no sign-off timing of the result bus ({error!r})")
+            continue
+        try:
+            compare_result(corner, texts[f"result_{corner}"], reference)
+        except (IndexError, ValueError):
+            check(False, f"result {corner}: no figures from the model's board")
     try:
         read_supply_netlist(texts["physical"], cells)
     except (IndexError, ValueError):

@@ -103,6 +103,29 @@ if {$part eq "model"} {
     puts "readback unannotated_count $count"
 }
 
+# result bus against the forwarded clock
+# The board takes res_clk at the model's pin, as a receiver does. With no output delay and no
+# uncertainty each slack is the data-valid time before or after the rising res_clk edge there.
+if {[info exists ::env(READBACK_RESULT)]} {
+    create_generated_clock -name res_clk_pin -source [get_ports core_clk] -divide_by 4 [get_pins u_die/res_clk]
+    set_propagated_clock [get_clocks res_clk_pin]
+    set result [get_ports $::env(READBACK_RESULT)]
+    set_output_delay 0 -clock res_clk_pin -max $result
+    set_output_delay 0 -clock res_clk_pin -min $result
+
+    # The timer ends with a segmentation fault on the first arrival read behind the generated clock
+    # unless the timing has been brought up to date once, which the report does.
+    report_worst_slack -max
+    set forwarded [get_pins u_die/res_clk]
+    puts "readback result_clock [get_property $forwarded arrival_max_rise] [get_property $forwarded arrival_max_fall]\
+        [get_property [get_clocks res_clk_pin] period]"
+    foreach name $::env(READBACK_RESULT) {
+        set port [get_ports $name]
+        puts "readback result $name [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            get_property $port $property }]"
+    }
+}
+
 if {![info exists ::env(READBACK_ARCS)]} exit
 
 # port arcs
