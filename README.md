@@ -59,7 +59,9 @@ the floorplan and scan check, the clock tree report, scan shift through all 16
 chains, the scan capture check at the result registers, the four-state reset
 simulation on the RTL and both netlists, and the power ratios. `make ci` passes
 with an empty HOME, and `make handoff` with `make handoff-check` reads every
-hand-off view back (86 checks, `runs/handoff-views.rst`).
+hand-off view back (86 checks, `runs/handoff-views.rst`), now with the result
+bus timed from `res_clk` in the timing model and checked against sign-off's
+timing (`runs/result-clock-arcs.rst`).
 
 ### What is open
 
@@ -81,8 +83,9 @@ figure:
 - The grid generator leaves `u_pad_vdd_w` without a VDD strap of its own; its
   feed point is the nearest strap, 24 um along the pad rail
   (`runs/supply-sources.rst`).
-- The timing model refers the result bus to `core_clk`, and `res_clk` has no
-  arc, so board timing of the result bus comes from the interface figures
+- The hand-off of release 1.0 refers the result bus to `core_clk`, and its
+  `res_clk` has no arc. The views of later commits time the bus from
+  `res_clk`, and OpenSTA reads those arcs with a warning for each
   (`doc/integration.rst`, known limits).
 
 ### Release 1.0
@@ -90,7 +93,8 @@ figure:
 Release 1.0 is commit a3c1597. `make signoff` from a clean checkout of it gave
 the figures above (signoff-4), and `signoff run signoff/sfm_chip.toml
 --release` on that checkout then printed SIGNOFF PASS, with nothing open
-(`runs/release-1.0.rst`). Later commits change only documents and records.
+(`runs/release-1.0.rst`). Later commits leave the layout as it is: they change
+documents, records and the timing model of the hand-off views.
 
 ### RTL freeze
 
