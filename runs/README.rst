@@ -25,10 +25,16 @@ clean checkout, signoff-4               GDS            +0.610    0        +0.067
 release run on a3c1597                  GDS            +0.610    0        +0.067           0           0     952,761      release-1.0
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
-The last four rows share the freeze layout's DEF, since after signoff-3 only the metal fill
-of the GDS changed, and their WNS and hold are sign-off's (func, slow setup and fast hold).
-The freeze row's WNS and hold are signoff-3's. The WNS of the two rows above it is the flow's own extraction. The second to last was timed with
-ideal clocks behind the tree (a fault of that build, see the sign-off record), and its worst
-paths are the ``rst_n`` bound. The last row is the layout of signoff-2: its sign-off figures
-are in ``signoff.rst`` (func setup +0.630 ns slow, hold +0.070 ns fast), with 0 router
-violations and a clean LVS.
+The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
+layout's DEF, since after signoff-3 only the metal fill of the GDS changed, and their WNS and
+hold are sign-off's (func, slow setup and fast hold). signoff-3 timed the freeze row. The two
+gap fill rows carry its figures, because drc-4 ran only DRC and LVS and the fill moved no wire.
+rtl-1 ran the netlist-against-RTL check alone and has no timing. signoff-4 and the release run
+timed the layout again and gave the same figures.
+
+The WNS and hold of "pin-edge port budgets, shift repair" and "propagated clocks, pad straps in
+slots" are the flow's own extraction. The first was timed with ideal clocks behind the tree (a
+fault of that build, see the record "Sign-off runs of the first full layout"), and its worst
+paths are the ``rst_n`` bound. The second is the layout of signoff-2, whose sign-off figures are
+in the same record (func setup +0.630 ns slow, hold +0.070 ns fast), with 0 router violations
+and a clean LVS. signoff-2 still failed the crossing check and the fill rules of DRC.
