@@ -263,3 +263,9 @@ handoff-check:
 pad-table: $(BUILD_DIR)/6_final.ok
 	$(PYTHON) scripts/pad_table.py --def $(BUILD_DIR)/6_final.def --order flow/pad_order.tcl \
 	    --run "$(PAD_TABLE_RUN)" --update doc/integration.rst
+
+# setup slack into the enable pin of every clock gate, from the final database
+.PHONY: gate-enables
+gate-enables: $(BUILD_DIR)/6_final.ok
+	$(LAYOUT) flow/gate_enables.tcl > $(BUILD_DIR)/logs/gate_enables.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/gate_enables.log; exit 1; }
+	tail -1 $(BUILD_DIR)/reports/6_final_gate_enables.txt
