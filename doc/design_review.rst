@@ -251,3 +251,81 @@ on a bad input: a copy of the sample port that lets a third sample wait, a copy
 of ``sram_access`` whose host writes leave A_WEN low, copies of the model and of
 the RTL that clamp each gain component alone, and the two netlists named in the
 S6 row. Every planned check is now built.
+
+Release 1.1
+-----------
+
+The idle-power change of release 1.1 was reviewed against the requirements, the
+clock gating, the clock tree and the power records. P1 to P5 are its findings.
+Release 1.1 raises no gate up the tree (the unit gates were already closed in
+idle, see the idle breakdown record), so the raised-gate hazards of P2 and P3
+do not arise. The new gates sit where the registers that they clock are, and
+each takes its enable from the state that loads those registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Table words arrive through the FIFO while every enable is 0, and the
+       sequencer prefetches after every offered sample, disabled ones
+       included. Holding the sample path for disabled channels would stall
+       the prefetch after channel 15 at quarter load, or stop a table load.
+     - high
+     - Only the offered sample and theta are held, on the sequencer's own
+       prefetch decision (an offer loads them only if the prefetched channel
+       was enabled at the last offer). A table load never uses them. The FIFO
+       pointers, the channel tag and the offers move as before.
+     - ``+test=quarter``, ``+test=bringup`` and ``+test=idle``, and the edge
+       testbench (``tb/edge_tb.sv``): ``+case=table_idle`` loads the tables
+       from idle, and ``+case=enable_edge`` sweeps a first sample across its
+       enable write at all eight sample-clock phases. A copy of the RTL that
+       holds the theta snapshots and the offer whenever no channel is
+       enabled fails ``enable_edge`` at phase 4 only, and passes
+       ``table_idle``.
+   * - P2
+     - A unit gate enabled from the slot's channel freezes ``stage_valid``
+       and the record queue when the last channel is disabled with updates in
+       flight, so ``engine_busy`` never falls and BIST waits forever.
+     - high
+     - The unit gates keep their enable (any stage valid, record queue busy or
+       any channel enabled) and stay where they are.
+     - ``+test=quarter`` and the edge testbench's ``+case=disable_bist``
+       (channels 9 to 15 disabled with updates in flight, then BIST with one
+       update in flight). A copy of the RTL whose unit gates take the slot's
+       channel enable fails all three edge cases (``BIST not done within 250
+       us of its command`` in ``disable_bist``).
+   * - P3
+     - The gates that draw idle power open on host events (SPI, FIFO pointer
+       crossings, table load, BIST). Enables taken from the slot schedule
+       would drop host, table and BIST accesses.
+     - high
+     - Every new gate is opened by the conditions that load its registers
+       (BIST running or its pipeline busy, a request or a read on its way,
+       any channel enabled or a flag clear, an acceptable offer, a drop or a
+       clear). No gate was raised, so no enable comes from an early flop.
+     - ``+test=idle``, ``+test=spi``, ``+test=bist`` and ``+test=bringup``,
+       the BIST fault testbench, and ``make gate-enables``, which reports the
+       setup slack into each of the 142 gate enable pins (worst 1.582 ns at
+       the slow corner).
+   * - P4
+     - The power trace was planned at full load only. The clock tree is
+       about half of idle power and a quarter of full-load power, so a cause
+       in the clock nets can move the idle ratio either way.
+     - medium
+     - The cell-by-cell comparison was run on both windows, and release
+       1.0's ratios were restated on the traced measurement before any
+       design change.
+     - The power trace record (both windows) and ``make power-compare``.
+   * - P5
+     - The locked testbenches keep a first sample 300 ns from an enable
+       write, so they cannot show P1 or P2.
+     - medium
+     - A new testbench at the enable edges runs as an extra testbench of
+       sign-off and in ``make edge-bench``.
+     - ``tb/edge_tb.sv``, seen to fail on the P2 copy of the RTL as above.

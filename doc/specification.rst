@@ -660,9 +660,41 @@ tree and take every edge in idle.
      - θ snapshots of the FIFO entries
      - An entry becoming visible in the core
 
-In the periphery the FIFO's core side, the synchronizers, the commands,
-sticky status, drop counter and ``irq`` stay ungated. Clock gates are
-``sg13g2_slgcp_1`` with their scan enable on ``scan_en``.
+Release 1.1 adds five more, on registers that release 1.0 left on the free
+clock although they load only on events.
+
+.. list-table:: Event gates of release 1.1
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_collar.u_control_gate`` (one per SRAM)
+     - BIST collar control, compare pipeline and fail flag (10)
+     - BIST running, its pipeline busy or the fail flag set
+   * - ``u_access.u_control_gate`` (one per SRAM)
+     - Wrapper control (ready, A_MEN, A_WEN, A_REN, read pending, 5)
+     - A request taken, a read on its way, or the wrapper not yet ready
+   * - ``u_array.u_sequencer.u_fresh_gate``
+     - Fresh flag of each channel (64)
+     - Any channel enabled, or any flag clear
+   * - ``u_sample.u_offer_gate``
+     - Offered sample and θ (24)
+     - An offer whose channel the sequencer prefetched as enabled
+   * - ``u_ctrl.u_regs.u_drop_gate``
+     - Drop counter (16)
+     - A drop, a reject, an overflow or a counter clear
+
+The offered channel tag keeps its free clock, so the prefetch walks over
+disabled channels as before. The operand multiplexers in front of the
+multipliers decode a select phase that is parked on a value matching no
+product while no update is in flight, so they no longer pass delay-line taps
+in idle. In the periphery the FIFO's core side, the synchronizers, the
+commands, sticky status and ``irq`` stay ungated. Clock gates are
+``sg13g2_slgcp_1`` with their scan enable on ``scan_en``, so every gate is
+open in shift. ``make gate-enables`` reports the setup slack into each of the
+142 enable pins.
 
 The extra gating depth adds insertion delay, and ``make clock-tree`` reads
 back insertion delay and skew per clock and the setup cost of each kind of
@@ -705,18 +737,46 @@ one typical energy per access.
      - 38.2%
      - 40% at most
 
-Both ratios meet their targets. On the signed-off layout (signoff-4) the
-power script gives 14.8% for idle and 38.5% for quarter load, so the idle
-margin is only 0.2 points. That layout was built after this measurement, with
-the reset bypass multiplexers and a longer testbench in between, and the
-difference was not traced further. Most of what is left in idle is the
-clock buffers ahead of the gates (2.66 of 5.47 mW). The document "Power and IR
-drop" gives the figures of each run. The
-planning estimates were about 72 mW (60 mA) at full load, idle near 7% and
-quarter load near 30% of full load. The idle estimate left out the clock tree
-ahead of the gates and the registers on its root. Full-load core power on the
-routed layout was 50.6 mW before the host-event gates (an estimate, from the
-same run record), so the drop estimate below, which uses the planning
+Both ratios met their targets. On the release 1.0 layout (signoff-4) the
+power script gave 14.8% for idle and 38.5% for quarter load. The run record
+"Power measurement traced against the sign-off command" compares that figure
+cell by cell with the sign-off command's power check, which reports 6.2 mW
+more at full load because it counts the default internal-power group of every
+register clock pin on top of its state-dependent groups. The script counts it
+once and is the measurement that the ratios use. The record "Where idle power
+goes" splits release 1.0's idle power by clock branch, and the event gates and
+the parked operand select above follow from it. With them, and a clock tree
+whose leaves aim at a 0.13 ns slew (12 levels instead of 15), the layout of
+release 1.1 gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Target
+   * - Idle cell power
+     - 5.470 mW
+     - 2.845 mW
+     -
+   * - Full-load cell power
+     - 36.989 mW
+     - 36.128 mW
+     -
+   * - Idle cells over full-load cells
+     - 14.8%
+     - 7.9%
+     - 15% at most
+   * - Quarter-load core over full-load core (estimate)
+     - 38.5%
+     - 35.3%
+     - 40% at most
+
+The document "Power and IR drop" gives the figures of each run. The planning
+estimates were about 72 mW (60 mA) at full load, idle near 7% and quarter load
+near 30% of full load, so the drop estimate below, which uses the planning
 current, is on the safe side.
 
 Static IR drop
