@@ -23,6 +23,8 @@ gap fill under 35%, rule-clean pieces   GDS            +0.610    0        +0.067
 netlist against RTL alone, rtl-1        6_final        n/a       n/a      n/a              0           0     952,760      rtl-check
 clean checkout, signoff-4               GDS            +0.610    0        +0.067           0           0     952,761      closing
 release run on a3c1597                  GDS            +0.610    0        +0.067           0           0     952,761      release-1.0
+event gates, per-product selects        6_final        +0.394    0        +0.096           0           0     957,228      idle-gating
+parked select phase, leaves at 0.13 ns  GDS            +0.009    0        +0.068           0           0     954,055      idle-gating
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
@@ -38,3 +40,11 @@ fault of that build, see the record "Sign-off runs of the first full layout"), a
 paths are the ``rst_n`` bound. The second is the layout of signoff-2, whose sign-off figures are
 in the same record (func setup +0.630 ns slow, hold +0.070 ns fast), with 0 router violations
 and a clean LVS. signoff-2 still failed the crossing check and the fill rules of DRC.
+
+The row "event gates, per-product selects" carries the flow's own figures. The row "parked
+select phase, leaves at 0.13 ns" is the release 1.1 layout (commit fac92ca) with sign-off's
+figures from its record run (``--record`` on the bench, size, routing, slack, power,
+constrained, exceptions and sdc checks). Its func setup slack of +0.009 ns lies on the SPI read
+crossing from ``request_addr`` to ``spi_read_data``, which the flow's own extraction times at
++0.580 ns. The other builds of that record, which tried the clock tree's cluster size and leaf
+slew, are listed in the record alone.
