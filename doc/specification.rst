@@ -1086,6 +1086,17 @@ BIST whose operation bits work finds it. Sign-off runs the bench as an extra
 bench, which counts for coverage and mutants, and ``make bist-fault`` runs it
 in the simulator in four states.
 
+The chip bench keeps a first sample 300 ns from every enable write, so a
+third bench of the chip top, ``edge_tb``, covers the edges of the clock
+enables from the pins. ``+case=enable_edge`` sweeps a channel's first sample
+across the moment its enable write takes effect, with every other channel
+off, at all eight sample-clock phases of a slot. ``+case=disable_bist``
+disables channels 9 to 15 with updates in flight and then starts BIST with
+one update in flight. ``+case=table_idle`` loads the tables from idle and then
+enables channels 0 to 15. Each checks its records against the vectors, the
+latency, ``irq`` and the drop count. Sign-off runs it as an extra bench too,
+and ``make edge-bench`` runs it in the simulator.
+
 Mutants
 -------
 
@@ -1147,7 +1158,7 @@ sign-off's early checks on the placed design.
 The project's own scripts cover the rest. ``make signoff`` runs the
 floorplan, clock tree, scan shift, scan capture, reset and power checks after
 sign-off, whatever its verdict, and ``make ci`` the BIST fault bench, the
-floorplan and log checks and equivalence. Each of these scripts was seen to
+edge bench, the floorplan and log checks and equivalence. Each of these scripts was seen to
 fail on a bad input.
 
 .. list-table::
@@ -1187,6 +1198,17 @@ fail on a bad input.
    * - ``make bist-fault``
      - The five runs of the BIST fault bench in the simulator, in four
        states
+   * - ``make edge-bench``
+     - The three runs of the clock-enable edge bench in the simulator
+   * - ``make gate-enables``
+     - Setup slack into the enable pin of every clock gate on the final
+       database, at the slow and fast corners
+   * - ``make power-compare``
+     - The power script's per-instance table of a run against the sign-off
+       command's, by cell group and by instance
+   * - ``make power-breakdown``
+     - A run's cell power by clock branch and tree level, and its logic by
+       the registers that drive it
    * - ``make reset-x``
      - On the RTL, the synthesized and the routed netlist, started at X with
        ``rst_n`` at X: a 200 ns reset, a read of ID, a second reset in the
