@@ -1101,15 +1101,15 @@ Mutants
 -------
 
 Sign-off's mutant check draws mutants, single changes of the RTL, and runs
-the twelve bench runs and the five runs of the BIST fault bench against each
-of them. A draw of 30 over all modules must have 26 caught, and a draw of 20
-in the control logic 14. On the committed testbenches (signoff-fn-4) it
-caught 26 of 30 and 20 of 20, and proved three more of the first draw and one
-of the second equivalent. The chip testbench alone, which is what binds at a
-release, catches 26 of 30 (86.7%) and 18 of 20 (90%). The BIST fault bench
-catches the two control mutants that survived before it (the DRAIN case match
-of ``bist_controller`` inverted, and ``bist_op[0]`` stuck at 1 in the
-``u_harm`` collar). No pin can show the three survivors below.
+the twelve bench runs, the five runs of the BIST fault bench and the three
+runs of the edge bench against each of them. A draw of 30 over all modules
+must have 26 caught, and a draw of 20 in the control logic 14. The draw
+follows the RTL, so it changed with release 1.1. On the release 1.1 RTL
+(signoff-5) the check caught 27 of 30 and 19 of 20, with two more of the first
+draw and one of the second proved equivalent. The chip testbench alone, which
+is what binds at a release, catches 27 of 30 (90.0%). Release 1.0's draw gave
+26 of 30 and 20 of 20, so the control draw lost one point against it, on a
+mutant that no pin can show. No pin can show the four survivors below.
 
 .. list-table::
    :header-rows: 1
@@ -1134,6 +1134,14 @@ of ``bist_controller`` inverted, and ``bist_op[0]`` stuck at 1 in the
      - ``u_bes32`` A_ADDR bit 4 inverted
      - The table load writes and the engine reads through the same pins, so
        the rows are only permuted. BIST uses its own address pins.
+   * - Control
+     - ``u_harm`` collar ``wen_q`` inverted
+     - BIST writes then drive no write, and BIST reads drive a write of the
+       expected background at the read address in the same cycle, so every
+       read returns what the march expects and a stuck cell still mismatches.
+       The BIST result is the same, and the host has no read path into the
+       harmonic memory, whose contents BIST leaves invalid anyway. This is
+       reasoned from the macro model and the collar, and was not simulated.
 
 Sign-off
 --------
