@@ -50,3 +50,25 @@ each multiplier's gate) lost 0.83 ns. They met by 1.03 ns.
 
 Seen to fail: with a sink table cut short in the middle of a line the script stops with
 ``clock tree: bad_sinks.txt:32: expected 7 fields, found 3`` and exit code 1.
+
+Release 1.1 tree
+----------------
+
+Release 1.1 aims the leaves at a 0.13 ns slew and adds five event gates (record "Event gates
+and a parked operand select"). On its layout (commit fac92ca, clock tree stage, placement
+wires) ``make clock-tree`` gives:
+
+========= ====== ================== =============== ================== ================
+Clock     Sinks  Late insertion     Late skew (ns)  Early insertion    Early skew (ns)
+                 slow corner (ns)                   fast corner (ns)
+========= ====== ================== =============== ================== ================
+core_clk  8,064  2.688 to 2.833     0.145           1.091 to 1.224     0.133
+res_clk   17     5.139 to 5.231     0.092           2.060 to 2.132     0.072
+smp_clk   213    1.031 to 1.110     0.079           0.396 to 0.426     0.030
+spi_sclk  73     1.670 to 1.707     0.037           0.722 to 0.744     0.022
+========= ====== ================== =============== ================== ================
+
+The core_clk tree has 12 levels and 2,780 buffers (release 1.0: 15 and 2,745), and core_clk
+skew fell from 0.306 to 0.145 ns. 188 registers stay on the root. Between registers behind
+different gating the tree now costs up to 0.21 ns of setup margin, on 116 paths within 1 ns
+of the worst (0.780 ns at this stage).
