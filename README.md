@@ -135,6 +135,8 @@ figure:
 - The 205 registers that stay on the free clock and the buffers that reach
   them draw about 1.6 mW in idle; no gate was raised and no trunk was built by
   hand (`runs/idle-gating.rst`).
+- The generated tables and drop map of `doc/power.rst` still show the
+  signoff-4 layout; `make power-doc` was not run on signoff-5.
 - OpenSTA reads the `res_clk` arcs of the timing model with a warning for each
   (`doc/integration.rst`, known limits).
 
