@@ -269,3 +269,21 @@ pad-table: $(BUILD_DIR)/6_final.ok
 gate-enables: $(BUILD_DIR)/6_final.ok
 	$(LAYOUT) flow/gate_enables.tcl > $(BUILD_DIR)/logs/gate_enables.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/gate_enables.log; exit 1; }
 	tail -1 $(BUILD_DIR)/reports/6_final_gate_enables.txt
+
+# slow-corner setup slack of the final layout on the router's extraction, on the same scaled to
+# sign-off's slow-corner capacitance, and on sign-off's own parasitics (SIGNOFF_DIR)
+RC_PROBE_DIR = $(BUILD_DIR)/rc_probe
+.PHONY: rc-probe
+rc-probe: $(BUILD_DIR)/6_final.ok
+	@mkdir -p $(RC_PROBE_DIR)
+	rm -f $(RC_PROBE_DIR)/endpoints.txt
+	cp $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef $(RC_PROBE_DIR)/signoff.spef
+	RC_PROBE_DIR=$(RC_PROBE_DIR) RC_PROBE_STEP=extract $(LAYOUT) flow/rc_probe.tcl > $(RC_PROBE_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(RC_PROBE_DIR)/extract.log; exit 1; }
+	for run in signoff:$(RC_PROBE_DIR)/signoff.spef flow:$(RC_PROBE_DIR)/flow.spef \
+	        flow_max:$(RC_PROBE_DIR)/flow_max.spef; do \
+	    name=$${run%%:*}; \
+	    RC_PROBE_DIR=$(RC_PROBE_DIR) RC_PROBE_STEP=time RC_PROBE_SPEF=$${run#*:} RC_PROBE_OUT=$(RC_PROBE_DIR)/$$name.tsv \
+	        $(LAYOUT) flow/rc_probe.tcl > $(RC_PROBE_DIR)/$$name.log 2>&1 || { tail -20 $(RC_PROBE_DIR)/$$name.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/rc_probe_table.py --dir $(RC_PROBE_DIR) --runs signoff flow flow_max
