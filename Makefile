@@ -270,8 +270,9 @@ gate-enables: $(BUILD_DIR)/6_final.ok
 	$(LAYOUT) flow/gate_enables.tcl > $(BUILD_DIR)/logs/gate_enables.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/gate_enables.log; exit 1; }
 	tail -1 $(BUILD_DIR)/reports/6_final_gate_enables.txt
 
-# slow-corner setup slack of the final layout on the router's extraction, on the same scaled to
-# sign-off's slow-corner capacitance, and on sign-off's own parasitics (SIGNOFF_DIR)
+# slow-corner setup slack of the final layout on sign-off's own parasitics (SIGNOFF_DIR), on the
+# router's nominal extraction, on the same scaled to sign-off's slow-corner capacitance, and on
+# the slow copy that the final stage timed with
 RC_PROBE_DIR = $(BUILD_DIR)/rc_probe
 .PHONY: rc-probe
 rc-probe: $(BUILD_DIR)/6_final.ok
@@ -281,9 +282,9 @@ rc-probe: $(BUILD_DIR)/6_final.ok
 	RC_PROBE_DIR=$(RC_PROBE_DIR) RC_PROBE_STEP=extract $(LAYOUT) flow/rc_probe.tcl > $(RC_PROBE_DIR)/extract.log 2>&1 \
 	    || { tail -20 $(RC_PROBE_DIR)/extract.log; exit 1; }
 	for run in signoff:$(RC_PROBE_DIR)/signoff.spef flow:$(RC_PROBE_DIR)/flow.spef \
-	        flow_max:$(RC_PROBE_DIR)/flow_max.spef; do \
+	        flow_max:$(RC_PROBE_DIR)/flow_max.spef stage_slow:$(BUILD_DIR)/6_final.slow.spef; do \
 	    name=$${run%%:*}; \
 	    RC_PROBE_DIR=$(RC_PROBE_DIR) RC_PROBE_STEP=time RC_PROBE_SPEF=$${run#*:} RC_PROBE_OUT=$(RC_PROBE_DIR)/$$name.tsv \
 	        $(LAYOUT) flow/rc_probe.tcl > $(RC_PROBE_DIR)/$$name.log 2>&1 || { tail -20 $(RC_PROBE_DIR)/$$name.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/rc_probe_table.py --dir $(RC_PROBE_DIR) --runs signoff flow flow_max
+	$(PYTHON) scripts/rc_probe_table.py --dir $(RC_PROBE_DIR) --runs signoff flow flow_max stage_slow

@@ -8,14 +8,12 @@ load_stage $::env(BUILD_DIR)/$from.odb 1
 set reports $::env(BUILD_DIR)/reports
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/$from.spef
-read_core_spef $::env(BUILD_DIR)/$from.spef
+extract_corners $::env(BUILD_DIR)/$from
 report_stage ${from}_extracted
 
 # repair
-# The margins cover the step from this one extraction to sign-off's, which reads the slow
-# corner with the largest and the fast corner with the smallest wire RC.
+# Each corner reads sign-off's wire RC (extract_corners); the margins cover what is left
+# between the two extractions.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.1
@@ -30,7 +28,5 @@ detailed_route -output_drc $reports/${to}_drc.rpt -bottom_routing_layer Metal1 -
 check_antennas -report_file $reports/${to}_antenna.rpt
 save_stage $to
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/$to.spef
-read_core_spef $::env(BUILD_DIR)/$to.spef
+extract_corners $::env(BUILD_DIR)/$to
 report_stage $to

@@ -30,7 +30,5 @@ foreach bterm [$block getBTerms] {
 save_stage 6_final
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/6_final.spef
-read_core_spef $::env(BUILD_DIR)/6_final.spef
+extract_corners $::env(BUILD_DIR)/6_final
 report_stage 6_final

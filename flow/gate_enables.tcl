@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 load_stage $::env(BUILD_DIR)/6_final.odb 1
-read_core_spef $::env(BUILD_DIR)/6_final.spef
+foreach corner {slow fast} { read_core_spef $::env(BUILD_DIR)/6_final.$corner.spef $corner }
 
 set report [open $::env(BUILD_DIR)/reports/6_final_gate_enables.txt w]
 puts $report [format "%-9s %-9s %s" "slow (ns)" "fast (ns)" "clock gate enable pin"]

@@ -1,10 +1,11 @@
-# Setup slack of the final layout at the slow corner on three sets of parasitics, one per session:
-#   RC_PROBE_STEP = extract   the router's extraction as the layout stages use it (flow.spef), and
-#                             a copy whose capacitance unit is 1.12 pF (flow_max.spef), the factor
+# Setup slack of the final layout at the slow corner on several sets of parasitics, one per session:
+#   RC_PROBE_STEP = extract   the router's nominal extraction of the final database (flow.spef),
+#                             as the layout stages of release 1.1 timed both corners with, and a
+#                             copy whose capacitance unit is 1.12 pF (flow_max.spef), the factor
 #                             that sign-off applies to the same rules for its slow corner
 #   RC_PROBE_STEP = time      timing with RC_PROBE_SPEF, one line of RC_PROBE_OUT per endpoint
-# The endpoints are the ten worst of the slow corner with sign-off's parasitics, so that the three
-# sessions report the same paths.
+# The endpoints are the ten worst of the slow corner with sign-off's parasitics, so that every
+# session reports the same paths.
 
 source flow/setup.tcl
 source flow/report.tcl

@@ -69,7 +69,7 @@ proc save_stage {name} {
 # on an input), and sign-off's does not. Reading a copy of the SPEF without the port nets
 # leaves them at their pin loads, as sign-off times them, so that hold at the port registers is
 # not hidden behind 2 ns of pad charging.
-proc read_core_spef {file} {
+proc read_core_spef {file {corner ""}} {
     set ports {}
     foreach port [get_ports *] { dict set ports [get_full_name $port] 1 }
     set input [open $file]
@@ -87,6 +87,42 @@ proc read_core_spef {file} {
     }
     close $input
     close $output
-    read_spef $file.core
+    if {$corner eq ""} { read_spef $file.core } else { read_spef -corner $corner $file.core }
+}
+
+# Extraction as sign-off's: the same rules, after giving each cut layer sign-off's resistance
+# (22 ohm on Cont, 20 on Via1 to Via4, 4 and 2.2 on the top vias). The rules are nominal, and
+# sign-off times the slow corner with 1.12 times their capacitance and the fast corner with 0.88
+# times, so each corner here reads a copy of the nominal SPEF with that capacitance unit. On
+# the weak drivers of long nets the nominal SPEF read up to 0.57 ns more setup slack than
+# sign-off's (run record "Extraction in the layout stages against sign-off's"). BASE.spef stays
+# nominal for the power script at the typical corner.
+proc extract_corners {base} {
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $base.spef
+    foreach {corner unit} {slow 1.12 fast 0.88} {
+        scale_spef_capacitance $base.spef $base.$corner.spef $unit
+        read_core_spef $base.$corner.spef $corner
+    }
+}
+
+# copy of a SPEF whose capacitance unit is UNIT pF instead of 1 pF
+proc scale_spef_capacitance {from to unit} {
+    set input [open $from]
+    set output [open $to w]
+    set scaled 0
+    while {[gets $input line] >= 0} {
+        if {!$scaled && [regexp {^\*C_UNIT 1 PF$} $line]} {
+            set line "*C_UNIT $unit PF"
+            set scaled 1
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {!$scaled} { error "scale_spef_capacitance: no *C_UNIT 1 PF line in $from" }
 }
 
