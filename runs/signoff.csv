@@ -8,11 +8,11 @@ sfm_chip,core_area_um2,2.75886e+06
 sfm_chip,die_area_um2,5.88392e+06
 sfm_chip,excepted_endpoints,2341
 sfm_chip,exceptions,33
-sfm_chip,hold_slack_ns,0.067859
+sfm_chip,hold_slack_ns,0.084884
 sfm_chip,max_delays_ns,146.95
 sfm_chip,period_ns,8.695
-sfm_chip,power_mw,73.3816
-sfm_chip,setup_slack_ns,0.009009
+sfm_chip,power_mw,73.3996
+sfm_chip,setup_slack_ns,0.263898
 sfm_chip,synth_cells,37799
 sfm_chip,timed_endpoints,36636
-sfm_chip,wire_length_um,3.79372e+06
+sfm_chip,wire_length_um,3.79545e+06
