@@ -25,6 +25,9 @@ clean checkout, signoff-4               GDS            +0.610    0        +0.067
 release run on a3c1597                  GDS            +0.610    0        +0.067           0           0     952,761      release-1.0
 event gates, per-product selects        6_final        +0.394    0        +0.096           0           0     957,228      idle-gating
 parked select phase, leaves at 0.13 ns  GDS            +0.009    0        +0.068           0           0     954,055      idle-gating
+clean checkout of 76bf206, signoff-5    GDS            +0.009    0        +0.068           0           0     954,055      release-1.1
+release run on 76bf206                  GDS            +0.009    0        +0.068           0           0     954,055      release-1.1
+corner copies of the extraction, trial  6_final        +0.264    0        +0.085           0           0     955,984      rc-correlation
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
@@ -48,3 +51,9 @@ constrained, exceptions and sdc checks). Its func setup slack of +0.009 ns lies 
 crossing from ``request_addr`` to ``spi_read_data``, which the flow's own extraction times at
 +0.580 ns. The other builds of that record, which tried the clock tree's cluster size and leaf
 slew, are listed in the record alone.
+
+signoff-5 and the release run on 76bf206 rebuilt the release 1.1 layout from empty build folders
+on fresh clones. signoff-5's DEF is the one of "parked select phase, leaves at 0.13 ns", and the
+release run gave the same sign-off figures; the WNS and hold of both rows are sign-off's. "corner copies of the extraction, trial" repaired the routed database of
+that layout with each corner on sign-off's wire RC, and its WNS and hold are sign-off's slack
+check alone; commit ae62575 made it the flow, and a clean build of that commit gave the same DEF.
