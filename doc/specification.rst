@@ -1256,6 +1256,14 @@ the repair stage after routing runs once with the func constraints and once
 with the shift constraints, to give the scan inputs their hold delay (run
 record "Port budgets at the pins and hold in shift mode").
 
+Since commit ae62575 both repair runs and the final stage time each corner
+on a copy of their extraction with sign-off's capacitance factor for that
+corner, 1.12 at the slow and 0.88 at the fast corner, and with sign-off's cut
+resistances. The nominal extraction had read up to 0.57 ns more setup slack
+than sign-off on single-strength drivers of long nets (run record "Extraction
+in the layout stages against sign-off's"). Release 1.1 was laid out before
+that change.
+
 
 Changes from the architecture
 =============================
