@@ -28,6 +28,7 @@ parked select phase, leaves at 0.13 ns  GDS            +0.009    0        +0.068
 clean checkout of 76bf206, signoff-5    GDS            +0.009    0        +0.068           0           0     954,055      release-1.1
 release run on 76bf206                  GDS            +0.009    0        +0.068           0           0     954,055      release-1.1
 corner copies of the extraction, trial  6_final        +0.264    0        +0.085           0           0     955,984      rc-correlation
+clean checkout of 9a56b62, signoff-6    GDS            +0.264    0        +0.085           0           0     955,984      rc-correlation
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
@@ -56,4 +57,5 @@ signoff-5 and the release run on 76bf206 rebuilt the release 1.1 layout from emp
 on fresh clones. signoff-5's DEF is the one of "parked select phase, leaves at 0.13 ns", and the
 release run gave the same sign-off figures; the WNS and hold of both rows are sign-off's. "corner copies of the extraction, trial" repaired the routed database of
 that layout with each corner on sign-off's wire RC, and its WNS and hold are sign-off's slack
-check alone; commit ae62575 made it the flow, and a clean build of that commit gave the same DEF.
+check alone; commit ae62575 made it the flow. signoff-6, ``make signoff`` on a fresh clone of
+9a56b62 with an empty build folder, rebuilt the same DEF and passed every check.

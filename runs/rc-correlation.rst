@@ -114,3 +114,39 @@ The stage's slow copy now reads 0.04 to 0.1 ns less slack than sign-off on every
 repair errs on the safe side. The final stage reports +0.161 ns setup at the slow corner and
 +0.087 ns hold at the fast corner on its copies; ``make gate-enables`` gives 1.177 ns as the
 worst clock-gate enable slack on them (release 1.1: 1.582 ns on the nominal SPEF).
+
+Sign-off from a clean checkout (signoff-6)
+------------------------------------------
+
+signoff-6 is ``make gds`` and then ``make signoff`` on a fresh clone of commit 9a56b62 (the
+change, this record and the sign-off record renewed for its layout), starting from an empty build
+folder. Its final DEF is byte for byte the trial's. Sign-off printed SIGNOFF PASS (30 passed; not
+applicable: frozen, rebuilt, levels, faults) with the locked limits and testbenches, and the
+project's scripts then passed on the same build: the floorplan and scan check, the clock tree
+report, ``SCAN SHIFT PASS: 16 of 16 chains``, ``SCAN CAPTURE PASS: 16 of 16 chains pass after 3
+captures``, ``RESET PASS`` on the RTL and both netlists, and ``POWER PASS``.
+
+======================================== ================= =================
+Figure (sign-off unless named)           Release 1.1       signoff-6
+======================================== ================= =================
+func setup, slow                         +0.009 ns         +0.264 ns
+func setup, typical and fast             +3.565, +5.319 ns +3.562, +5.319 ns
+func hold, fast and slow                 +0.068, +0.206 ns +0.085, +0.199 ns
+shift, worst (rst_n recovery, slow)      +0.628 ns         +0.502 ns
+shift hold, fast                         +0.068 ns         +0.101 ns
+Power check, whole die                   73.38 mW          73.40 mW
+Static drop VDD, VSS                     3.05, 2.89 mV     3.05, 2.89 mV
+Idle cells over full-load cells (script) 7.9% (2.845 of    7.9% (2.849 of
+                                         36.128 mW)        36.142 mW)
+Quarter-load core over full (script)     35.3%             35.3%
+Cells, cell area after the final stage   51,494; 954,055   51,746; 955,984
+                                         um2               um2
+Mutants, all and control draw            27/30, 19/20      27/30, 19/20
+Coverage, lines and branches             99.4%, 98.1%      99.4%, 98.1%
+rtl check on random cycles               339 of 27,487     339 of 27,487
+======================================== ================= =================
+
+The worst func setup path is now ``request_addr[4]`` to ``spi_read_data[10]`` on the same SPI
+read crossing. The clock tree is the one of release 1.1 (the change acts after routing): core_clk
+latency 2.688 to 2.833 ns over 8,064 sinks, 0.145 ns late skew. The shift-mode recovery of
+``rst_n`` lost 0.126 ns and keeps +0.502 ns; where it lost them was not traced.
