@@ -150,3 +150,7 @@ The worst func setup path is now ``request_addr[4]`` to ``spi_read_data[10]`` on
 read crossing. The clock tree is the one of release 1.1 (the change acts after routing): core_clk
 latency 2.688 to 2.833 ns over 8,064 sinks, 0.145 ns late skew. The shift-mode recovery of
 ``rst_n`` lost 0.126 ns and keeps +0.502 ns; where it lost them was not traced.
+
+``make handoff`` and ``make handoff-check`` on signoff-6's build, with signoff-6's parasitics and
+timing, passed 86 of 86 checks; the manifest names commit 9a56b62 with a clean tree, and the result
+bus in the timing model agreed with sign-off's windows within 0.006 ns at every corner.
