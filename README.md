@@ -27,11 +27,27 @@ in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 Release 1.1 is **signed off** at commit 76bf206. signoff-5, `make signoff` from
 a clean checkout of that commit with an empty build folder, rebuilt the die to
 the sealed and filled GDS, ran every check of the sign-off command in one run
-with the locked limits and the locked testbenches (SIGNOFF PASS, 30 checks passed, 4 not applicable) and then the
-project's own scripts on the same layout, which all passed. The release run of the sign-off command is still open
-(see below). `signoff/pending` is
-empty. The figures below come from signoff-5 and that commit unless a row names
-another run; the records are `runs/release-1.1.rst` and the others in `runs/`.
+with the locked limits and the locked testbenches (SIGNOFF PASS, 30 checks
+passed, 4 not applicable) and then the project's own scripts on the same
+layout, which all passed. The release run, `signoff run
+signoff/sfm_chip.toml --release` on another fresh clone of that commit after
+`make gds` there, also printed SIGNOFF PASS with nothing open.
+`signoff/pending` is empty. The figures below come from signoff-5 and that
+commit unless a row names another run; the records are `runs/release-1.1.rst`
+and the others in `runs/`.
+
+HEAD holds a candidate for the next release. The layout stages now time each
+corner on sign-off's wire RC, with sign-off's capacitance factors of 1.12 at
+the slow and 0.88 at the fast corner (commit ae62575; cause and trial in
+`runs/rc-correlation.rst`). signoff-6, `make gds` and then `make signoff` on a
+fresh clone of commit 9a56b62 with an empty build folder, printed SIGNOFF PASS
+(30 passed, 4 not applicable) and the project's scripts passed on the same
+layout. Func setup is +0.264 ns at the slow corner and hold +0.085 ns at the
+fast corner, against release 1.1's +0.009 and +0.068 ns, for 252 more cells;
+idle power stays at 7.9% and quarter load at 35.3%. The other figures that
+moved are in that record (shift-mode `rst_n` recovery +0.502 ns against
++0.628 ns). Its release run (`--release`) has no recorded result. Commits
+after 9a56b62 change documents only. The table below stays with release 1.1.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -60,10 +76,10 @@ Besides sign-off, the project's own scripts ran on the signoff-5 layout: the
 floorplan and scan check, the clock tree report, scan shift through all 16
 chains, the scan capture check at the result registers, the four-state reset
 simulation on the RTL and both netlists, and the power ratios.
-`.ci/run` passes with an empty HOME on commit 82b838f (about 17 minutes, now
-with the clock-enable edge bench), and `make handoff` with `make
-handoff-check` on the signoff-5 build read every hand-off view back (86 checks
-passed, 0 failed), with the result bus timed from `res_clk`.
+`make handoff` with `make handoff-check` on the release run's build read
+every hand-off view back (86 checks passed, 0 failed), with the result bus
+timed from `res_clk` within 0.006 ns of sign-off's windows. `.ci/run` passes
+with an empty HOME on commit 9ea7706 (about 14 minutes).
 
 ### Release 1.1
 
@@ -111,34 +127,38 @@ changing the function, the pins, the outline or the locked testbenches.
 Nothing is open in `signoff/pending`. These weaknesses remain, each with its
 figure:
 
-- The worst func setup slack is +0.009 ns at the slow corner, on the SPI read
-  crossing from `request_addr` to `spi_read_data` under its one-period maximum
-  delay. The flow's own extraction times the same path at +0.580 ns, so its
-  repair left the path's weak drivers (a 2.1 ns slew on one net) in place. At
-  release 1.0 it had +0.796 ns.
-- The control mutant draw caught 19 of 20 against release 1.0's 20 of 20. The
-  draw changed with the RTL, and its survivor (the `u_harm` collar's `wen_q`
-  inverted) cannot be seen at any pin; the reason is in the specification's
-  test plan.
+- Release 1.1's worst func setup slack is +0.009 ns at the slow corner, on the
+  SPI read crossing from `request_addr` to `spi_read_data` under its
+  one-period maximum delay (release 1.0: +0.796 ns on that path). The layout
+  stages timed it at +0.580 ns on their nominal extraction, while sign-off
+  times the slow corner with 1.12 times the capacitance, and their repair left
+  single-strength drivers on its long nets (a 2.1 ns slew on one net). The
+  cause is measured in `runs/rc-correlation.rst`; the fix is in HEAD (see
+  Status) and not in release 1.1.
+- The control mutant draw caught 19 of 20 with all testbenches (signoff-5)
+  against release 1.0's 20 of 20, and 17 of 20 with the chip testbench alone
+  in the release run. The draw changed with the RTL. The survivor of the full
+  count (the `u_harm` collar's `wen_q` inverted) cannot be seen at any pin, as
+  the specification's test plan reasons from the macro model and the collar;
+  it also survives the BIST fault bench's stuck bit in `u_harm`.
 - Branch coverage by the chip testbench alone is 97.6% (release 1.0: 97.8%).
   The new unreached branch is the else arm of the offer load's guard inside
   its gated clock, which the gate's enable makes unreachable outside shift.
-- The release run (`--release`) of release 1.1 has not passed. It ran beside
-  signoff-5, and the kernel's out-of-memory killer ended it after its first
-  thirteen checks had passed; it takes about 95 minutes alone and was not run
-  again (`runs/release-1.1.rst`).
 - The rtl check rests 339 of its 27,487 compare points (the multipliers'
-  partial-product registers) on 20,000 random cycles (signoff-5).
+  partial-product registers) on 20,000 random cycles (signoff-5 and the
+  release run).
 - Power and the quarter-load ratio rest on the SRAMs' typical-only access
   energy and are estimates. The sign-off command's cell power is higher than
   the script's by the doubled register clock-pin energy (`runs/power-trace.rst`).
 - The 205 registers that stay on the free clock and the buffers that reach
   them draw about 1.6 mW in idle; no gate was raised and no trunk was built by
   hand (`runs/idle-gating.rst`).
-- The generated tables and drop map of `doc/power.rst` still show the
-  signoff-4 layout; `make power-doc` was not run on signoff-5.
 - OpenSTA reads the `res_clk` arcs of the timing model with a warning for each
   (`doc/integration.rst`, known limits).
+- The candidate in HEAD (signoff-6) is not a release, since it has no recorded release run. Its
+  shift-mode `rst_n` recovery slack fell from +0.628 to +0.502 ns, which was
+  not traced. `make handoff` and `make handoff-check` on signoff-6's build
+  passed 86 of 86 checks.
 
 ### Release 1.0
 
