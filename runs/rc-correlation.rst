@@ -154,3 +154,13 @@ latency 2.688 to 2.833 ns over 8,064 sinks, 0.145 ns late skew. The shift-mode r
 ``make handoff`` and ``make handoff-check`` on signoff-6's build, with signoff-6's parasitics and
 timing, passed 86 of 86 checks; the manifest names commit 9a56b62 with a clean tree, and the result
 bus in the timing model agreed with sign-off's windows within 0.006 ns at every corner.
+
+Release run of 9a56b62
+----------------------
+
+``signoff run signoff/sfm_chip.toml --release`` ran alone on the signoff-6 checkout and build
+after signoff-6 and printed SIGNOFF PASS with nothing open (30 passed; not applicable: frozen,
+rebuilt, levels, faults), with the figures of signoff-6. With the chip testbench alone, as a
+release counts them, coverage was 99.168% of lines and 97.561% of branches and the mutant draws
+caught 27 of 30 and 17 of 20, as in the release run of release 1.1. The rtl check took 5,834 s
+and DRC 995 s. Commit 9a56b62 is release 1.2.

@@ -36,7 +36,7 @@ signoff/sfm_chip.toml --release` on another fresh clone of that commit after
 commit unless a row names another run; the records are `runs/release-1.1.rst`
 and the others in `runs/`.
 
-HEAD holds a candidate for the next release. The layout stages now time each
+Release 1.2 is commit 9a56b62. Its layout stages time each
 corner on sign-off's wire RC, with sign-off's capacitance factors of 1.12 at
 the slow and 0.88 at the fast corner (commit ae62575; cause and trial in
 `runs/rc-correlation.rst`). signoff-6, `make gds` and then `make signoff` on a
@@ -46,8 +46,11 @@ layout. Func setup is +0.264 ns at the slow corner and hold +0.085 ns at the
 fast corner, against release 1.1's +0.009 and +0.068 ns, for 252 more cells;
 idle power stays at 7.9% and quarter load at 35.3%. The other figures that
 moved are in that record (shift-mode `rst_n` recovery +0.502 ns against
-+0.628 ns). Its release run (`--release`) has no recorded result. Commits
-after 9a56b62 change documents only. The table below stays with release 1.1.
++0.628 ns). Its release run (`--release`), on the same checkout after
+signoff-6, also printed SIGNOFF PASS with nothing open, and `make handoff`
+with `make handoff-check` on that build passed 86 of 86 checks. Commits after
+9a56b62 change documents only. The table below still gives release 1.1's
+figures; release 1.2 differs only where that record says.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -127,14 +130,14 @@ changing the function, the pins, the outline or the locked testbenches.
 Nothing is open in `signoff/pending`. These weaknesses remain, each with its
 figure:
 
-- Release 1.1's worst func setup slack is +0.009 ns at the slow corner, on the
+- Release 1.1's worst func setup slack was +0.009 ns at the slow corner, on the
   SPI read crossing from `request_addr` to `spi_read_data` under its
   one-period maximum delay (release 1.0: +0.796 ns on that path). The layout
   stages timed it at +0.580 ns on their nominal extraction, while sign-off
   times the slow corner with 1.12 times the capacitance, and their repair left
   single-strength drivers on its long nets (a 2.1 ns slew on one net). The
-  cause is measured in `runs/rc-correlation.rst`; the fix is in HEAD (see
-  Status) and not in release 1.1.
+  cause is measured in `runs/rc-correlation.rst`; release 1.2 has
+  +0.264 ns (see Status).
 - The control mutant draw caught 19 of 20 with all testbenches (signoff-5)
   against release 1.0's 20 of 20, and 17 of 20 with the chip testbench alone
   in the release run. The draw changed with the RTL. The survivor of the full
@@ -155,10 +158,10 @@ figure:
   hand (`runs/idle-gating.rst`).
 - OpenSTA reads the `res_clk` arcs of the timing model with a warning for each
   (`doc/integration.rst`, known limits).
-- The candidate in HEAD (signoff-6) is not a release, since it has no recorded release run. Its
-  shift-mode `rst_n` recovery slack fell from +0.628 to +0.502 ns, which was
-  not traced. `make handoff` and `make handoff-check` on signoff-6's build
-  passed 86 of 86 checks.
+- In release 1.2 the shift-mode `rst_n` recovery slack fell from +0.628 to
+  +0.502 ns, which was not traced. The power document, the integration notes
+  and the layout picture still show the release 1.1 layout, which differs from
+  release 1.2 only by the repair stages' 252 cells.
 
 ### Release 1.0
 
