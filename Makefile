@@ -109,7 +109,9 @@ clock-tree: $(BUILD_DIR)/4_cts.ok
 # Both layouts are built first and a failed build stops the target. The sign-off runs and the
 # scripts then run whatever the verdicts, and the target fails if any of them fails. One sign-off
 # run takes up to 20 GB, so the two run one after the other unless SIGNOFF_JOBS=2.
+# SIGNOFF_FLAGS goes to both runs, for example --release for a release run.
 SIGNOFF_JOBS ?= 1
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) signoff-build
 	status=0; \
@@ -120,7 +122,7 @@ signoff:
 signoff-build: gds eco-sources eco-synth eco-layout eco-gds eco-export
 
 signoff-base: gds
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 # base scripts
 # The clock tree is read from the CTS stage's reports, which only the base has.
@@ -259,17 +261,22 @@ HANDOFF_VIEWS = sfm_chip.gds sfm_chip.lef sfm_chip.v sfm_chip_supply.v sfm_chip_
 
 .PHONY: handoff handoff-check pad-table
 
-handoff: $(BUILD_DIR)/6_gds.ok $(BUILD_DIR)/6_export.ok
-	@mkdir -p $(BUILD_DIR)/logs
-	rm -rf $(HANDOFF_DIR)
-	$(PYTHON) scripts/handoff.py collect --build $(BUILD_DIR) --signoff $(SIGNOFF_DIR) --out $(HANDOFF_DIR)
-	HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl > $(BUILD_DIR)/logs/handoff.log 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/logs/handoff.log; exit 1; }
+# handoff_views(build folder, sign-off folder, chain list, hand-off folder)
+define handoff_views
+	@mkdir -p $(1)/logs
+	rm -rf $(4)
+	$(PYTHON) scripts/handoff.py collect --build $(1) --signoff $(2) --chains $(3) --out $(4)
+	BUILD_DIR=$(1) HANDOFF_DIR=$(4) $(LAYOUT) flow/handoff.tcl > $(1)/logs/handoff.log 2>&1 \
+	    || { tail -20 $(1)/logs/handoff.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/logs/views_$$corner.log 2>&1 \
-	        || { tail -20 $(BUILD_DIR)/logs/views_$$corner.log; exit 1; }; \
+	    BUILD_DIR=$(1) HANDOFF_DIR=$(4) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(1)/logs/views_$$corner.log 2>&1 \
+	        || { tail -20 $(1)/logs/views_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/handoff.py manifest --out $(HANDOFF_DIR) --expect $(HANDOFF_VIEWS)
+	$(PYTHON) scripts/handoff.py manifest --out $(4) --expect $(HANDOFF_VIEWS)
+endef
+
+handoff: $(BUILD_DIR)/6_gds.ok $(BUILD_DIR)/6_export.ok
+	$(call handoff_views,$(BUILD_DIR),$(SIGNOFF_DIR),$(BUILD_DIR)/scan_chains.txt,$(HANDOFF_DIR))
 
 # read-back of the hand-off views, each in the tool that will use it, with the result bus against
 # sign-off's timing in SIGNOFF_DIR

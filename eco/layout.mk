@@ -46,7 +46,7 @@ $(ECO_LAYOUT_DIR)/final.ok: $(ECO_LAYOUT_DIR)/6_final.ok FORCE
 
 # The frozen check compares with the base's own sign-off database.
 signoff-eco: eco-synth eco-gds eco-export $(ECO_BASE_DIR)/6_export.ok
-	signoff run signoff/sfm_chip_eco.toml
+	signoff run signoff/sfm_chip_eco.toml $(SIGNOFF_FLAGS)
 
 # the project's scripts on the change's layout
 # The change adds, moves and resizes no cell and leaves the scan chains as they are, so the base's
@@ -91,6 +91,17 @@ eco-power: eco-sources $(ECO_LAYOUT_DIR)/6_final.ok
 	$(PYTHON) scripts/power_figures.py --dir $(ECO_VERIFY_DIR)/power --database $(ECO_LAYOUT_DIR)/6_final.odb \
 	    --netlist $(ECO_NETLIST) --parasitics extracted \
 	    --sram-lib-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --out $(ECO_POWER_FIGURES)
+
+# hand-off views of the die that ships, with the parasitics of the ECO's sign-off run; the change
+# leaves the scan chains as they are, so the base's chain list stands for it
+ECO_HANDOFF_DIR ?= build/handoff_eco
+.PHONY: eco-handoff eco-handoff-check
+eco-handoff: eco-gds eco-export
+	$(call handoff_views,$(ECO_LAYOUT_DIR),$(ECO_SIGNOFF_DIR),$(ECO_CHAINS),$(ECO_HANDOFF_DIR))
+
+eco-handoff-check:
+	$(KLAYOUT_PYTHON) scripts/handoff_readback.py --dir $(ECO_HANDOFF_DIR) --work $(ECO_LAYOUT_DIR)/handoff_check \
+	    --signoff $(ECO_SIGNOFF_DIR) --timer "taskset -c $(LAYOUT_CPUS) $(TIMER)" --openroad "taskset -c $(LAYOUT_CPUS) $(OPENROAD)"
 
 # Every change list in eco/tests must stop the ECO stage, with the message that its
 # "# fails with:" line gives, before any edit.

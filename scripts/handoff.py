@@ -35,7 +35,10 @@ def collect(arguments):
         inputs = json.load(handle).get("inputs", {})
     for name in ("6_final_signoff.odb", "6_final.gds"):
         path = os.path.join(arguments.build, name)
-        recorded = [digest for key, digest in inputs.items() if os.path.basename(key) == name]
+        # The ECO's run also reads the base's database (its frozen start), so match the folder too.
+        recorded = [digest for key, digest in inputs.items()
+                    if os.path.normpath(os.path.join(arguments.build, name)) == os.path.normpath(key)
+                    or os.path.realpath(os.path.join(arguments.build, name)) == os.path.realpath(key)]
         if not recorded:
             fail(f"the sign-off run in {arguments.signoff} did not read {name}")
         if recorded[0] != sha256(path):
@@ -43,7 +46,7 @@ def collect(arguments):
 
     os.makedirs(os.path.join(arguments.out, "constraints"))
     copies = [(os.path.join(arguments.build, "6_final.gds"), "sfm_chip.gds"),
-              (os.path.join(arguments.build, "scan_chains.txt"), "sfm_chip_scan_chains.txt")]
+              (arguments.chains or os.path.join(arguments.build, "scan_chains.txt"), "sfm_chip_scan_chains.txt")]
     copies += [(os.path.join(arguments.signoff, "parasitics", f"{corner}.spef"), f"sfm_chip_{corner}.spef")
                for corner in CORNERS]
     copies += [(os.path.join("constraints", name), os.path.join("constraints", name)) for name in MODE_FILES]
@@ -95,6 +98,7 @@ def main():
     step = steps.add_parser("collect", help="copy the layout's GDS, chain list, sign-off's parasitics and the SDC")
     step.add_argument("--build", required=True, help="layout build folder")
     step.add_argument("--signoff", required=True, help="output folder of the sign-off run on that layout")
+    step.add_argument("--chains", help="scan chain list (default: scan_chains.txt in the build folder)")
     step.add_argument("--out", required=True, help="hand-off folder, which must not exist yet")
     step = steps.add_parser("manifest", help="write manifest.json")
     step.add_argument("--out", required=True, help="hand-off folder")
