@@ -3,19 +3,19 @@ sfm_chip,bench_cycles_per_update,8
 sfm_chip,bench_latency_cycles,67
 sfm_chip,bench_sustained_end_ns,355122
 sfm_chip,bench_sustained_start_ns,307126
-sfm_chip,cell_area_um2,952761
+sfm_chip,cell_area_um2,964439
 sfm_chip,core_area_um2,2.75886e+06
 sfm_chip,die_area_um2,5.88392e+06
-sfm_chip,excepted_endpoints,2341
+sfm_chip,excepted_endpoints,2443
 sfm_chip,exceptions,33
-sfm_chip,hold_slack_ns,0.084884
+sfm_chip,hold_slack_ns,0.099029
 sfm_chip,max_delays_ns,146.95
 sfm_chip,period_ns,8.695
-sfm_chip,power_mw,73.3996
-sfm_chip,setup_slack_ns,0.263898
-sfm_chip,synth_cells,37799
-sfm_chip,timed_endpoints,36636
-sfm_chip,wire_length_um,3.79545e+06
+sfm_chip,power_mw,73.4144
+sfm_chip,setup_slack_ns,0.43629
+sfm_chip,synth_cells,37729
+sfm_chip,timed_endpoints,36687
+sfm_chip,wire_length_um,3.7857e+06
 sfm_chip_eco,bench_cycles_per_update,8
 sfm_chip_eco,bench_latency_cycles,67
 sfm_chip_eco,bench_sustained_end_ns,355122
