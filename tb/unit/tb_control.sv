@@ -6,6 +6,7 @@ module tb_control;
 
   logic clk = 0;
   logic chip_rst_n = 1;
+  logic reset_bypass = 1;
   logic rst_n;
   logic spi_sclk = 0, spi_cs_n = 0, spi_mosi = 0, spi_miso, irq;
   logic mod_sync = 0, mod_sync_pulse;
@@ -32,7 +33,7 @@ module tb_control;
   always #(CORE_HALF) clk = ~clk;
   always @(posedge clk) cycle <= cycle + 1;
 
-  reset_sync u_core_reset (.clk(clk), .rst_n(chip_rst_n), .test_mode(1'b0), .rst_sync_n(rst_n));
+  reset_sync u_core_reset (.clk(clk), .rst_n(chip_rst_n), .test_mode(reset_bypass), .rst_sync_n(rst_n));
 
   control_unit dut (
     .clk(clk), .rst_n(rst_n), .chip_rst_n(chip_rst_n), .test_mode(1'b0), .scan_en(1'b0),
@@ -187,8 +188,11 @@ module tb_control;
 
     // The frame logic is reset by rst_n only while spi_cs_n is low. From a
     // random start the reset needs a falling edge, so rst_n falls first.
+    // The synchronizer is bypassed until then because its flops can start
+    // low, and flops on a gated clock would then never see the reset.
     #1;
     chip_rst_n = 0;
+    reset_bypass = 0;
     spi_cs_n = 1;
     #(200.0);
     chip_rst_n = 1;
