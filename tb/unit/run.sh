@@ -1,7 +1,8 @@
 #!/bin/sh
-# Runs one periphery unit testbench in Verilator: cells, sram, sample or control
+# Runs one periphery unit testbench in Verilator: cells, sram, sample, control or restart
 set -e
 bench=$1
+[ $# -gt 0 ] && shift
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=${RTL:-$here/../../rtl}
 out=${BUILD_DIR:-$here/../../build/unit}/$bench
@@ -28,8 +29,11 @@ case $bench in
   control)
     files="$rtl/control_unit.sv $rtl/spi_slave.sv $rtl/register_file.sv $rtl/bist_controller.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv $wrappers $kit_cells $kit_srams"
     ;;
+  restart)
+    files="$rtl/control_unit.sv $rtl/spi_slave.sv $rtl/register_file.sv $rtl/bist_controller.sv $rtl/sample_port.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv $wrappers $kit_cells $kit_srams"
+    ;;
   *)
-    echo "usage: $0 cells|sram|sample|control" >&2
+    echo "usage: $0 cells|sram|sample|control|restart [plusargs]" >&2
     exit 2
     ;;
 esac
@@ -39,4 +43,4 @@ mkdir -p "$out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
   --Mdir "$out" --top-module "tb_$bench" -o "tb_$bench" \
   "$here/tb_$bench.sv" $files > "$out/build.log" 2>&1 || { grep -A4 Error "$out/build.log" | head -40; exit 1; }
-"$out/tb_$bench" +verilator+seed+${SEED:-1} +verilator+rand+reset+2
+"$out/tb_$bench" +verilator+seed+${SEED:-1} +verilator+rand+reset+2 "$@"
