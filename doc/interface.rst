@@ -685,6 +685,21 @@ TABLE_BUSY is set. The channel count runs on through the load, so the sample
 after word 4095 counts as channel 0, and the converter can resume its sweep
 there with or without ``smp_frame``.
 
+Known erratum
+-------------
+
+Both metal revisions have a window of two core cycles (17.4 ns) at the end of
+a load. A TABLE_LOAD write that takes effect in the core there, as the last
+word of the running load is written to its memory, restarts the load but
+leaves TABLE_VALID, TABLE_BUSY and TABLE_DONE all set for the new load. A
+CHANNEL_ENABLE write is then taken instead of ignored, and ENABLE_IGNORED is
+not set. A restart at a random time during a load hits the window about
+6 × 10\ :sup:`-5` of the time. The host must treat a load as finished only
+when STATUS shows TABLE_VALID at 1 with TABLE_BUSY at 0, and write the channel
+enables only then. TABLE_DONE alone is not enough, because in the window it
+comes from the load that was cut short. The cycle window and the simulation
+are in the run record "Table load restarted at its last word".
+
 
 Memory BIST
 ===========
