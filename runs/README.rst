@@ -33,6 +33,8 @@ spare islands, first base (1.3 RTL)     GDS            +0.631    0        +0.105
 spare islands, tied flop clocks         GDS            +0.617    0        +0.099           0           0     964,439      spare-cells
 base of 185e2c6, signoff-7 (stopped)    GDS            +0.617    0        +0.099           0           0     964,439      signoff-7
 metal-only change on it, eco-1          GDS            +0.617    0        +0.099           0           0     964,439      metal-eco, signoff-7
+clean checkout of d420f48, signoff-8    GDS            +0.617    0        +0.099           0           0     964,439      release-1.3
+metal-only change of d420f48, eco-2     GDS            +0.617    0        +0.099           0           0     964,439      release-1.3
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze

@@ -24,100 +24,86 @@ in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-Release 1.2 is **signed off** at commit 9a56b62. Its layout stages time each
-corner on sign-off's wire RC, with sign-off's capacitance factors of 1.12 at
-the slow and 0.88 at the fast corner (commit ae62575; cause and trial in
-`runs/rc-correlation.rst`); the RTL, the pins, the outline, the clock tree and
-the locked testbenches are release 1.1's. signoff-6, `make gds` and then
-`make signoff` on a fresh clone of 9a56b62 with an empty build folder, rebuilt
-the die to the sealed and filled GDS, ran every check of the sign-off command
-in one run with the locked limits and the locked testbenches (SIGNOFF PASS, 30
-checks passed, 4 not applicable) and then the project's own scripts on the
-same layout, which all passed. The release run, `signoff run
-signoff/sfm_chip.toml --release` on the same checkout and build after
-signoff-6, also printed SIGNOFF PASS with nothing open. `signoff/pending` is
-empty. The figures below come from signoff-6 and that commit unless a row
-names another run; the records are `runs/rc-correlation.rst` and the run table
-in `runs/README.rst`.
-
-Against release 1.1, func setup at the slow corner rose from +0.009 to
-+0.264 ns and hold at the fast corner from +0.068 to +0.085 ns, for 252 more
-cells from the repair stages, and the shift-mode `rst_n` recovery fell from
-+0.628 to +0.502 ns, a loss that lies at one buffer of those cells
-(`runs/shift-recovery.rst`). Release 1.1's figures are in the sections below.
-Commits after 9a56b62 are not part of release 1.2; up to 798d5a9 they change
-documents only, and the later ones are the work of release 1.3, which is not
-released yet (section Release 1.3 below).
+Release 1.3 is **signed off** at commit d420f48. Its base layers carry spare
+cells, a metal revision and hooks for a fix in metal and vias alone, and the
+die that ships is the base with the first such fix on it (the ECO die, ID
+0x5F32). `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of d420f48
+with an empty build folder rebuilt the base to the sealed and filled GDS,
+applied the change list, and ran every check of the sign-off command with the
+locked limits, the locked testbenches and the release bars on both
+configurations, one after the other: signoff-8 on `signoff/sfm_chip.toml` and
+eco-2 on `signoff/sfm_chip_eco.toml`. Both printed SIGNOFF PASS with nothing
+open (30 checks passed on the base and 31 on the ECO die, frozen included), the record check compared each run
+with the recorded figures, and the project's own scripts then passed on both
+layouts. `signoff/pending` is empty. Both final DEFs came out byte for byte
+equal to the builds of commit 185e2c6, on which eco-1 and the base's record run
+were made. The figures below are those of the ECO die from eco-2 unless a row
+names another run, and `runs/release-1.3.rst` holds the record.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 115 MHz (8.695 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV | func setup WNS +0.264 ns at the slow corner, on the SPI read crossing (`request_addr[4]` to `spi_read_data[10]`) under its one-period maximum delay (+2.501 typical, +2.691 fast), TNS 0 | signoff-6 |
-| Hold at slow and fast, uncertainty 0.05 ns | func hold WNS +0.085 ns fast, +0.199 ns slow | signoff-6 |
-| Scan shift at 25 MHz | shift setup WNS +0.502 ns (the `rst_n` recovery bound, slow), hold +0.101 ns fast | signoff-6 |
-| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner (result bus output setup +2.111 ns slow). The pad table and the result-bus windows of `doc/integration.rst` are still those of the release 1.1 layout; on signoff-6's build `make handoff-check` timed the result bus within 0.006 ns of signoff-6's windows | signoff-6; `doc/integration.rst`: release run on 76bf206 |
-| Utilization 52% at RTL freeze, core 1.3 times taller than wide | core 1456.80 x 1893.78 um (aspect 1.300), die 2217 x 2654 um (5,883,918 um2, goal at most 5,884,000), unchanged since release 1.0 | signoff-6, floorplan check |
-| Static IR drop at most 2% per rail at 1.25 times full load (1.6% at full load) | 3.05 mV (0.25%) on VDD and 2.89 mV (0.24%) on VSS at full load, fed at the twelve core supply pads, each on a strap of its own net. `doc/power.rst` and its drop map still show the release 1.1 layout, with the same figures | signoff-6 ir check; `doc/power.rst`: release run on 76bf206 |
-| Idle standard-cell power at most 15% of full load (release 1.1: at most 12%) | 7.9% (2.849 of 36.142 mW). `doc/power.rst` still gives the release 1.1 layout's 7.9% (2.845 of 36.128 mW) | power script on the signoff-6 layout; `doc/power.rst`: release run on 76bf206 |
-| Quarter-load core power at most 40% of full load (release 1.1: no higher than 38.5%) | 35.3% (16.693 of 47.231 mW), an estimate (typical-only SRAM energy) | power script on the signoff-6 layout |
-| Full-load cell power no higher than release 1.0's 36.989 mW | 36.142 mW | power script on the signoff-6 layout |
-| At most 96 core cycles from sample capture to result | 82 worst over all testbench runs, 67 at full load | signoff-6 bench check |
-| One update every 8 cycles (14.375 M updates/s) | 8.00 cycles per update at full load | signoff-6 bench check and goals |
-| Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes (no signal above Metal5, 0 router violations) | signoff-6 |
-| Fuse keep-out in the north-east corner, one sixth of each side | 242.8 x 315.6 um, blocked for placement and Metal1 to Metal5 | signoff-6, floorplan check |
-| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included (lowest 800 um window 38.1% Metal2, 32.2% Metal3, from the density table of the same build); LVS 27 of 27 | signoff-6 |
-| Cells, planned about 31,000 | 37,799 at synthesis (22% over), 51,746 after scan, tree and repair | synthesis, final stage (signoff-6) |
+| 115 MHz (8.695 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV | func setup WNS +0.617 ns at the slow corner (release target at least +0.25 ns), TNS 0; the worst `request_addr` to `spi_read_data` endpoint is +0.825 ns (aim 0.5 ns) | eco-2 |
+| Hold at slow and fast, uncertainty 0.05 ns | func hold WNS +0.099 ns at the fast corner (release target at least +0.07 ns) | eco-2 |
+| Scan shift at 25 MHz | shift setup WNS +0.426 ns (slow, at an island reset buffer's unloaded output) | eco-2 |
+| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner. On eco-1's build of the same layout `make eco-handoff-check` timed the result bus from `res_clk` within 0.007 ns of sign-off's windows. The result-bus windows of `doc/integration.rst` are still release 1.1's | eco-2; eco-1 build |
+| Utilization 52% at RTL freeze, core 1.3 times taller than wide | core 1456.80 x 1893.78 um (aspect 1.300) and die 2217 x 2654 um (5,883,918 um2), fixed at the freeze figures | eco-2, floorplan check |
+| Static IR drop at most 2% per rail at 1.25 times full load (1.6% at full load) | 3.00 mV (0.25%) on VDD and 2.70 mV on VSS at full load, fed at the twelve core supply pads | eco-2 ir check; `doc/power.rst` |
+| Idle standard-cell power at most 9.0% of full load (release 1.3) | 7.8% (2.828 of 36.155 mW); the spares draw leakage only | power script on the ECO layout |
+| Quarter-load core power at most 36.0% of full load (release 1.3) | 35.3%, an estimate (typical-only SRAM energy) | power script on the ECO layout |
+| Full-load cell power at most 36.6 mW (release 1.3) | 36.155 mW | power script on the ECO layout |
+| At most 96 core cycles from sample capture to result (release 1.3: no worse than 82) | 82 worst over all testbench runs, 67 at full load | eco-2 bench check |
+| One update every 8 cycles (14.375 M updates/s) | 8.00 cycles per update at full load | eco-2 bench check and goals |
+| Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes (no signal above Metal5, 0 router violations) | eco-2 |
+| Metal-only change with the base layers kept | frozen check: no cell added, removed, resized or moved, 41 nets rerouted (goal at most 49), Cont and TopVia1 to TopMetal2, pins, pin order and outline kept | eco-2 |
+| Fuse keep-out in the north-east corner, one sixth of each side | 242.8 x 315.6 um, blocked for placement and Metal1 to Metal5 | floorplan check on both layouts |
+| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included, on both layouts; LVS 27 of 27 on each | signoff-8, eco-2 |
+| Coverage and mutants no lower than release 1.2's (chip testbench alone: 99.168% of lines, 97.561% of branches, 27 of 30, control 17 of 20) | base 99.169% and 97.574%, 27 of 30, control 17 of 20; ECO die 99.178% and 97.878%, 27 of 30, control 17 of 20 (patched chip testbench) | signoff-8, eco-2 |
+| 16 scan chains, four-state reset | shift through all 16 chains and capture pass on both layouts, four-state reset passes on the RTL and both netlists (patched testbench on the ECO) | project scripts after both runs |
+| Cells, planned about 31,000 | 37,729 at synthesis, 52,733 in the final layout with 1,078 spares | synthesis, final stage |
 
 The cell count is over the plan because the engine carries the prefetched
 state and covariance of every update in flight (about 2,900 registers that the
 plan did not count). NUM_MULT is 6, the size nearer the plan (43,567 cells at
 8); the design was neither padded nor cut.
 
-Besides sign-off, the project's own scripts ran on the signoff-6 layout: the
-floorplan and scan check, the clock tree report, scan shift through all 16
-chains, the scan capture check at the result registers, the four-state reset
-simulation on the RTL and both netlists, and the power ratios.
-`make handoff` with `make handoff-check` on signoff-6's build, which the
-release run then used, read every hand-off view back (86 checks passed, 0
-failed), with the result bus timed from `res_clk` within 0.006 ns of
-sign-off's windows. `.ci/run` passes with an empty HOME on commit 9ea7706
-(about 14 minutes).
+The project's own scripts ran on both layouts after the two runs: the
+floorplan and scan check, the clock tree report (base only, since the change
+has no tree stage), scan shift through all 16 chains, the scan capture check
+at the result registers, the four-state reset simulation on the RTL and both
+netlists, and the power ratios. `make eco-handoff` with `make eco-handoff-check` was started on the release
+build after the runs, and its result is not part of this commit. On eco-1's
+build of the same layout it read every hand-off view back (86 checks passed).
+`.ci/run` passes with an empty HOME on commit 185e2c6 (about 16 minutes); it was not run again on d420f48.
 
-### Release 1.3, not yet released
+Commits after d420f48 are not part of release 1.3. They add unit testbench
+work and documents only: a reset fix in the control unit testbench, and a
+testbench and record for the table-restart erratum (What is open).
 
-Release 1.3 readies the base layers for a fix in metal and vias alone and
-makes the first such fix. It is not released: the clean-checkout `make
-signoff` of both configurations, their record runs and release runs and the
-hand-off of the ECO die are still to run. What has run on the current commits
-is below, and the records are `runs/spare-cells.rst`, `runs/metal-eco.rst` and
-`runs/signoff-7.rst`.
+### Release 1.3
 
-The ECO configuration's whole sign-off run, eco-1, printed SIGNOFF PASS on the
-builds of commit 185e2c6 with the locked limits: the frozen check kept the
-base layers, pins, pin order and outline with no cell added, removed, resized
-or moved and 41 nets rerouted (goal at most 49), rtl compared with the patched
-RTL and equiv with its synthesis, and the patched testbenches passed, with
-coverage 99.2% of lines and 97.9% of branches and mutants 27 of 30 by the chip
-testbench alone. The base's run beside it (signoff-7) was stopped for want of
-memory. The project's scripts passed on both layouts: the floorplan check,
-scan shift and capture through 16 chains, the four-state reset simulation
-(with the patched testbench on the ECO) and the power ratios. `.ci/run`
-passed with an empty HOME on commit 185e2c6 (about 16 minutes).
+Release 1.3 is commit d420f48. It readies the base layers for a fix in metal
+and vias alone and makes the first such fix. The function, the pins and the
+outline of the base are release 1.2's, and ID still reads 0x5F31 on the base
+layout. The records are `runs/spare-cells.rst`, `runs/metal-eco.rst`,
+`runs/shift-recovery.rst`, `runs/signoff-7.rst` and `runs/release-1.3.rst`.
 
-What changed in the base (configuration `signoff/sfm_chip.toml`, ID 0x5F31):
+What changed in the base (configuration `signoff/sfm_chip.toml`):
 
 - The outline is fixed at the RTL freeze figures (core 1456.80 x 1893.78 um,
   die 2217 x 2654 um) instead of being derived from each synthesis.
 - 49 spare islands of 22 cells each, 1,078 cells and 13,603 um2 (2.0% of the
   52,733 cells), stand on a grid of 182 x 189 um where the logic is, with one
-  beside the register file's read multiplexer. Their inputs are tied, at most
-  eight pins a tie net, and their outputs are open. Clock sink clusters take
-  at most seven registers and each island's reset buffer sits on a reset-tree
-  net of at most seven loads, so a used spare flop stays within the fanout
-  limit. This choice costs about 0.008 mW in idle, against about 0.29 mW for
-  a free-running leaf of each island's own.
+  beside the register file's read multiplexer. Each holds two reset flops, a
+  mux2, nand2, nor2, two inverters, and-or-invert and or-and-invert cells, an
+  xor2, two buf_4 for long nets, an antenna diode and its own tie cells. Their
+  inputs are tied, at most eight pins a tie net, and their outputs are open.
+  Clock sink clusters take at most seven registers and each island's reset
+  buffer sits on a reset-tree net of at most seven loads, so a used spare flop
+  stays within the fanout limit. This choice costs about 0.008 mW in idle,
+  against about 0.29 mW for a free-running leaf of each island's own.
 - ID bits 3:0 are the metal revision, each bit a pair of kept tie cells, and
   read data bit 12 and the interrupt register's input each pass an OR gate
-  with a kept, tied-low input (the hooks). Each metal-only change steps the
+  with a kept, tied-low input (the hooks). Every metal-only change steps the
   revision by one (`doc/interface.rst`).
 - The repair stages keep 0.5 ns of setup and hold the SPI read crossing
   0.3 ns tighter, which takes it from +0.264 to +0.828 ns at its worst
@@ -130,23 +116,32 @@ its interrupt enable. `eco/changes.txt` makes it from 18 spare cells of
 islands `spare_6_1` and `spare_read` and six hook ties in 120 pin edits,
 touching 44 nets, and `flow/metal_eco.tcl` routes it on the base's final
 database. The RTL and the five testbenches that read the changed registers are
-patched copies (`eco/*.patch`).
+patched copies (`eco/*.patch`). The integration notes' section on metal-only
+ECOs gives the spare map, the change list's form and the checks.
 
-| Figure | Release 1.2 (signoff-6) | Base of 1.3 | ECO die |
+What it cost, from signoff-8 and eco-2 (timing, cells) and the power script
+on each layout (power):
+
+| Figure | Release 1.2 (signoff-6) | Base of 1.3 (signoff-8) | ECO die (eco-2) |
 |---|---|---|---|
 | func setup WNS, slow | +0.264 ns | +0.617 ns | +0.617 ns |
 | func hold WNS, fast | +0.085 ns | +0.099 ns | +0.099 ns |
 | shift setup WNS, slow | +0.502 ns | +0.436 ns | +0.426 ns |
 | Worst `request_addr` to `spi_read_data` endpoint, slow | +0.264 ns | +0.828 ns | +0.825 ns |
-| Cells | 51,746 | 52,733 | 52,733 (none added, removed, resized or moved) |
+| Cells, cell area | 51,746; 955,984 um2 | 52,733; 964,439 um2 | 52,733; 964,439 um2 (none added, removed, resized or moved) |
 | Idle / full-load cells | 7.9% (2.849 of 36.142 mW) | 7.8% (2.817 of 36.142 mW) | 7.8% (2.828 of 36.155 mW) |
 | Quarter / full-load core | 35.3% | 35.2% | 35.3% |
-| Static drop at full load, worst rail | 3.05 mV (0.25%) | 3.00 mV (0.25%) | 3.00 mV (0.25%), VSS 2.70 mV |
-| Sign-off | SIGNOFF PASS (signoff-6) | no whole run; 21 checks passed in parts (signoff-7 and `--only` runs) | SIGNOFF PASS, 30 passed (eco-1) |
+| Sign-off power check, whole die | 73.40 mW | 73.41 mW | 73.44 mW |
+| Static drop at full load, VDD and VSS | 3.05, 2.89 mV | 3.00, 2.70 mV | 3.00, 2.70 mV |
+| Coverage, lines and branches (chip testbench) | 99.168%, 97.561% | 99.169%, 97.574% | 99.178%, 97.878% |
+| Mutants, all and control draw (chip testbench) | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 
-The base column's timing comes from sign-off's slack check alone on the base
-layout (`--only slack`), and the ECO column from the ECO configuration's whole sign-off run (eco-1, `runs/signoff-7.rst`). Power comes from the
-project's power script on each layout.
+Against release 1.2 the base gained 0.353 ns of func setup and 0.014 ns of
+hold, for 987 more cells (1,078 spares, with fewer repair buffers). Shift setup
+fell by 0.066 ns, to the output of an island reset buffer that has no load,
+which ends the `rst_n` bound. Against the base, the change costs 0.010 ns of
+shift setup and 0.003 ns on the read crossing, and 0.011 mW at idle from the
+two used spare flops and the new register's clock.
 
 ### Release 1.2
 
@@ -179,6 +174,26 @@ and 98.1% of branches with all testbenches), the mutant draws (27 of 30 and 19
 of 20), latency and throughput are as in release 1.1. The release run, which
 counts the chip testbench alone, gave the same coverage and mutant figures as
 release 1.1's release run (99.168%, 97.561%, 27 of 30, 17 of 20).
+
+Release 1.2's targets, as signed off in signoff-6:
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| 115 MHz (8.695 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV | func setup WNS +0.264 ns at the slow corner, on the SPI read crossing (`request_addr[4]` to `spi_read_data[10]`) under its one-period maximum delay (+2.501 typical, +2.691 fast), TNS 0 | signoff-6 |
+| Hold at slow and fast, uncertainty 0.05 ns | func hold WNS +0.085 ns fast, +0.199 ns slow | signoff-6 |
+| Scan shift at 25 MHz | shift setup WNS +0.502 ns (the `rst_n` recovery bound, slow), hold +0.101 ns fast | signoff-6 |
+| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner (result bus output setup +2.111 ns slow). The pad table and the result-bus windows of `doc/integration.rst` are still those of the release 1.1 layout; on signoff-6's build `make handoff-check` timed the result bus within 0.006 ns of signoff-6's windows | signoff-6; `doc/integration.rst`: release run on 76bf206 |
+| Utilization 52% at RTL freeze, core 1.3 times taller than wide | core 1456.80 x 1893.78 um (aspect 1.300), die 2217 x 2654 um (5,883,918 um2, goal at most 5,884,000), unchanged since release 1.0 | signoff-6, floorplan check |
+| Static IR drop at most 2% per rail at 1.25 times full load (1.6% at full load) | 3.05 mV (0.25%) on VDD and 2.89 mV (0.24%) on VSS at full load, fed at the twelve core supply pads, each on a strap of its own net. `doc/power.rst` and its drop map still show the release 1.1 layout, with the same figures | signoff-6 ir check; `doc/power.rst`: release run on 76bf206 |
+| Idle standard-cell power at most 15% of full load (release 1.1: at most 12%) | 7.9% (2.849 of 36.142 mW). `doc/power.rst` still gives the release 1.1 layout's 7.9% (2.845 of 36.128 mW) | power script on the signoff-6 layout; `doc/power.rst`: release run on 76bf206 |
+| Quarter-load core power at most 40% of full load (release 1.1: no higher than 38.5%) | 35.3% (16.693 of 47.231 mW), an estimate (typical-only SRAM energy) | power script on the signoff-6 layout |
+| Full-load cell power no higher than release 1.0's 36.989 mW | 36.142 mW | power script on the signoff-6 layout |
+| At most 96 core cycles from sample capture to result | 82 worst over all testbench runs, 67 at full load | signoff-6 bench check |
+| One update every 8 cycles (14.375 M updates/s) | 8.00 cycles per update at full load | signoff-6 bench check and goals |
+| Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes (no signal above Metal5, 0 router violations) | signoff-6 |
+| Fuse keep-out in the north-east corner, one sixth of each side | 242.8 x 315.6 um, blocked for placement and Metal1 to Metal5 | signoff-6, floorplan check |
+| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included (lowest 800 um window 38.1% Metal2, 32.2% Metal3, from the density table of the same build); LVS 27 of 27 | signoff-6 |
+| Cells, planned about 31,000 | 37,799 at synthesis (22% over), 51,746 after scan, tree and repair | synthesis, final stage (signoff-6) |
 
 ### Release 1.1
 
@@ -226,68 +241,47 @@ changing the function, the pins, the outline or the locked testbenches.
 Nothing is open in `signoff/pending`. These weaknesses remain, each with its
 figure:
 
-- Release 1.1's worst func setup slack was +0.009 ns at the slow corner, on the
-  SPI read crossing from `request_addr` to `spi_read_data` under its
-  one-period maximum delay (release 1.0: +0.796 ns on that path). The layout
-  stages timed it at +0.580 ns on their nominal extraction, while sign-off
-  times the slow corner with 1.12 times the capacitance, and their repair left
-  single-strength drivers on its long nets (a 2.1 ns slew on one net). The
-  cause is measured in `runs/rc-correlation.rst`; release 1.2 has
-  +0.264 ns (see Status).
-- The control mutant draw caught 19 of 20 with all testbenches (signoff-5)
-  against release 1.0's 20 of 20, and 17 of 20 with the chip testbench alone
-  in the release run. The draw changed with the RTL. The survivor of the full
-  count (the `u_harm` collar's `wen_q` inverted) cannot be seen at any pin, as
-  the specification's test plan reasons from the macro model and the collar;
-  it also survives the BIST fault bench's stuck bit in `u_harm`.
-- Branch coverage by the chip testbench alone is 97.6% (release 1.0: 97.8%).
-  The new unreached branch is the else arm of the offer load's guard inside
-  its gated clock, which the gate's enable makes unreachable outside shift.
-- The rtl check rests 339 of its 27,487 compare points (the multipliers'
-  partial-product registers) on 20,000 random cycles (signoff-5 and the
-  release run).
+- A table load restarted in the two core cycles (17.4 ns) around the
+  acknowledge of the running load's last word leaves TABLE_VALID, TABLE_BUSY
+  and TABLE_DONE all set for the new load, and a channel-enable write is then
+  taken where the interface says it is ignored; ENABLE_IGNORED does not flag
+  it. This is an erratum of both metal revisions, seen in simulation by the
+  unit testbench `tb/unit/run.sh restart`, which fails on the current RTL (2
+  of 7 restart offsets, 18 of 51 sweep steps) and stays in as a listed miss.
+  A restart at a random time during a load hits the window about 6e-5 of the
+  time. The interface gives the host's workaround, and the record "Table load
+  restarted at its last word" gives a one-line fix for a later base or metal
+  revision, with which the testbench passes on a scratch copy of the RTL.
+- The shift-mode worst slack is +0.436 ns on the base and +0.426 ns on the ECO
+  die, at the output of an island reset buffer that has no load, which ends
+  the `rst_n` bound. In release 1.2 the `rst_n` recovery fell from +0.628 to
+  +0.502 ns because the func repair stage put a buf_4 on the reset tree
+  (`runs/shift-recovery.rst`); that was left as it is.
+- The SPI read crossing reaches +0.828 ns on the base and +0.825 ns on the ECO
+  die at the slow corner, over the aim of 0.5 ns.
+- `eco/changes.txt` names instances and nets of this exact base build. The
+  layout is the same at a fixed thread count (both final DEFs of the release
+  build equal those of commit 185e2c6), but any change to the base's RTL or
+  flow needs a new change list.
+- The control mutant draw catches 17 of 20 with the chip testbench alone and
+  19 of 20 with all testbenches. The survivor of the full count (the `u_harm`
+  collar's `wen_q` inverted) cannot be seen at any pin, as the specification's
+  test plan reasons from the macro model and the collar.
+- The rtl check rests 343 of 27,487 (base) and 341 of 27,493 (ECO die) compare points (the multipliers'
+  partial-product registers) on 20,000 random cycles.
 - Power and the quarter-load ratio rest on the SRAMs' typical-only access
   energy and are estimates. The sign-off command's cell power is higher than
   the script's by the doubled register clock-pin energy (`runs/power-trace.rst`).
 - The 205 registers that stay on the free clock and the buffers that reach
-  them draw about 1.6 mW in idle; no gate was raised and no trunk was built by
-  hand (`runs/idle-gating.rst`).
+  them draw about 1.6 mW in idle (`runs/idle-gating.rst`).
 - OpenSTA reads the `res_clk` arcs of the timing model with a warning for each
   (`doc/integration.rst`, known limits).
-- In release 1.2 the shift-mode `rst_n` recovery slack fell from +0.628 to
-  +0.502 ns (func-mode recovery at the slow corner from +1.124 to +0.999 ns).
-  The func repair stage, on the corner copies of the extraction, found that
-  switching neighbours could flip the reset-tree net after `load_slew8937`,
-  and put a buf_4 on it. That stage costs the path 0.125 ns
-  (`runs/shift-recovery.rst`). It was left as it is. On the release 1.3 base
-  the shift-mode worst is +0.436 ns, at the output of an island reset buffer
-  that has no load, which ends the `rst_n` bound.
-- Release 1.3 is not released. Its base has not passed a whole sign-off run:
-  the one started beside the ECO's run (signoff-7) was killed for want of
-  memory after 12 checks had passed (lock, design, size, structure, antenna,
-  grid, placement, parasitics, electrical, slack, corners, crossings). A
-  later `--only` run on the same layout passed equiv, bench, power, ir,
-  routing, constrained, clocks, sdc and exceptions; its goals check failed
-  only because the die area comes from the placement check, which that run
-  left out. The base's coverage, mutants, gatesim, rtl, drc and lvs checks
-  have not run on the 1.3 base. The clean-checkout `make
-  signoff`, the record and release runs of both configurations and the
-  hand-off of the ECO die are still to run, and the targets table above
-  still gives release 1.2's figures.
-- A table load restarted as its last word is acknowledged gives TABLE_BUSY
-  and TABLE_DONE together, so TABLE_VALID is 1 during the new load and
-  channel-enable writes are taken then, where the interface says they are
-  ignored while TABLE_BUSY is set. ENABLE_IGNORED follows the RTL and does not
-  flag them. This was found by reading the RTL and was not simulated.
-- The control unit testbench (`tb/unit/run.sh control`) fails at seed 5 on
-  the base RTL: DROP_COUNT reads 0x6eb0 where 4 is expected. It passes at
-  seed 1, the script's default. A likely cause, not confirmed, is the random start:
-  the reset synchronizer's output starts low, so the simulator sees no
-  falling edge of `rst_n` at the drop counter, whose clock is gated off
-  during reset.
-- The integration notes' result-bus windows come from `make handoff-check`
-  on release 1.1's views. The hand-off of the release 1.3 ECO die has not
-  been built.
+- Until commit 6778d9f, after release 1.3, the control unit testbench failed
+  at some seeds (5 and 8, and 25 of seeds 1 to 100), because the simulator's
+  random start could leave the reset synchronizer's output low from time
+  zero, so flops with an asynchronous reset on a closed clock gate never saw
+  a reset edge. On silicon the reset acts on its level. The testbench now
+  bypasses the synchronizer until `rst_n` first falls, and seeds 1 to 30 pass.
 
 ### Release 1.0
 
@@ -322,8 +316,9 @@ design.
 GDS, with the metal-only change on it, and runs the sign-off command on both
 configurations and then the project's own scripts on both layouts (floorplan
 check, clock tree, scan shift, scan capture, four-state reset and power).
-`make handoff` then writes the hand-off views of that layout into
-`build/handoff/` with a manifest, and `make handoff-check` reads them back.
+`make eco-handoff` then writes the hand-off views of the ECO die, which ships,
+into `build/handoff_eco/` with a manifest, and `make eco-handoff-check` reads
+them back (`make handoff` and `make handoff-check` do the same for the base).
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
