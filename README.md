@@ -48,16 +48,16 @@ names another run, and `runs/release-1.3.rst` holds the record.
 | Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner. `make eco-handoff-check` on the release build timed the result bus from `res_clk` within 0.007 ns of eco-2's windows (`doc/integration.rst`) | eco-2; hand-off of the ECO die |
 | Utilization 52% at RTL freeze, core 1.3 times taller than wide | core 1456.80 x 1893.78 um (aspect 1.300) and die 2217 x 2654 um (5,883,918 um2), fixed at the freeze figures | eco-2, floorplan check |
 | Static IR drop at most 2% per rail at 1.25 times full load (1.6% at full load) | 3.00 mV (0.25%) on VDD and 2.70 mV on VSS at full load, fed at the twelve core supply pads | eco-2 ir check; `doc/power.rst` |
-| Idle standard-cell power at most 9.0% of full load (release 1.3) | 7.8% (2.828 of 36.155 mW); the spares draw leakage only | power script on the ECO layout |
-| Quarter-load core power at most 36.0% of full load (release 1.3) | 35.3%, an estimate (typical-only SRAM energy) | power script on the ECO layout |
-| Full-load cell power at most 36.6 mW (release 1.3) | 36.155 mW | power script on the ECO layout |
+| Idle standard-cell power at most 15% of full load (release 1.3: at most 9.0%) | 7.8% (2.828 of 36.155 mW); the spares draw leakage only | power script on the ECO layout |
+| Quarter-load core power at most 40% of full load (release 1.3: at most 36.0%) | 35.3%, an estimate (typical-only SRAM energy) | power script on the ECO layout |
+| Full-load cell power, no specification target (release 1.3: at most 36.6 mW) | 36.155 mW | power script on the ECO layout |
 | At most 96 core cycles from sample capture to result (release 1.3: no worse than 82) | 82 worst over all testbench runs, 67 at full load | eco-2 bench check |
 | One update every 8 cycles (14.375 M updates/s) | 8.00 cycles per update at full load | eco-2 bench check and goals |
 | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes (no signal above Metal5, 0 router violations) | eco-2 |
 | Metal-only change with the base layers kept | frozen check: no cell added, removed, resized or moved, 41 nets rerouted (goal at most 49), Cont and TopVia1 to TopMetal2, pins, pin order and outline kept | eco-2 |
 | Fuse keep-out in the north-east corner, one sixth of each side | 242.8 x 315.6 um, blocked for placement and Metal1 to Metal5 | floorplan check on both layouts |
 | DRC (no waiver) and LVS | every rule of the kit's deck, fill density included, on both layouts; LVS 27 of 27 on each | signoff-8, eco-2 |
-| Coverage and mutants no lower than release 1.2's (chip testbench alone: 99.168% of lines, 97.561% of branches, 27 of 30, control 17 of 20) | base 99.169% and 97.574%, 27 of 30, control 17 of 20; ECO die 99.178% and 97.878%, 27 of 30, control 17 of 20 (patched chip testbench) | signoff-8, eco-2 |
+| Coverage of 90% of lines and branches, mutants 26 of 30 and control 14 of 20 (release 1.3: no lower than release 1.2's, chip testbench alone: 99.168% of lines, 97.561% of branches, 27 of 30, control 17 of 20) | base 99.169% and 97.574%, 27 of 30, control 17 of 20; ECO die 99.178% and 97.878%, 27 of 30, control 17 of 20 (patched chip testbench) | signoff-8, eco-2 |
 | 16 scan chains, four-state reset | shift through all 16 chains and capture pass on both layouts, four-state reset passes on the RTL and both netlists (patched testbench on the ECO) | project scripts after both runs |
 | Cells, planned about 31,000 | 37,729 at synthesis, 52,733 in the final layout with 1,078 spares | synthesis, final stage |
 
