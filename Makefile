@@ -104,22 +104,29 @@ clock-tree: $(BUILD_DIR)/4_cts.ok
 	$(PYTHON) scripts/clock_tree.py --sinks $(BUILD_DIR)/reports/4_cts_clock_sinks.txt \
 	    --paths $(BUILD_DIR)/reports/4_cts_setup_clock_paths.txt
 
-# sign-off of the base layout and of its metal-only change, then the project's own scripts on
+# sign-off of the base layout and of the revision that ships, then the project's own scripts on
 # both layouts
-# Both layouts are built first and a failed build stops the target. The sign-off runs and the
-# scripts then run whatever the verdicts, and the target fails if any of them fails. One sign-off
-# run takes up to 20 GB, so the two run one after the other unless SIGNOFF_JOBS=2.
-# SIGNOFF_FLAGS goes to both runs, for example --release for a release run.
-SIGNOFF_JOBS ?= 1
+# Every layout is built first, revision 2 as well since revision 3 edits it, and a failed build
+# stops the target. The three GDS stages take a quarter of an hour each and run side by side.
+# The two sign-off runs then go one after the other, since one run takes up to 20 GB, while the
+# scripts run beside them. The target fails if any of them fails. SIGNOFF_FLAGS goes to both
+# runs, for example --release for a release run. Revision 2's own sign-off is signoff-rev2.
 SIGNOFF_FLAGS ?=
 signoff:
-	$(MAKE) signoff-build
+	$(MAKE) -j3 signoff-build
+	$(MAKE) -k -j2 signoff-runs signoff-scripts
+
+.PHONY: signoff-runs signoff-scripts
+signoff-runs:
 	status=0; \
-	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-base signoff-eco || status=1; \
-	$(MAKE) -k scripts-base scripts-eco || status=1; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-$(SHIPPING) || status=1; \
 	exit $$status
 
-signoff-build: gds eco-sources eco-synth eco-layout eco-gds eco-export
+signoff-scripts:
+	$(MAKE) -k scripts-base scripts-$(SHIPPING)
+
+signoff-build: gds $(REVISIONS:%=%-build)
 
 signoff-base: gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)

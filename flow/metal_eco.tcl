@@ -1,4 +1,5 @@
-# Metal-only ECO: the change list's edits of spare cells, routed again on the base's final layout
+# Metal-only ECO: the change list's edits of spare cells, routed again on the final layout of the
+# revision before
 
 source flow/setup.tcl
 source flow/report.tcl
@@ -41,9 +42,42 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "Spare map: [dict size $spares] instances in $::env(ECO_SPARE_MAP)"
 
+# spares that earlier revisions used: instance cell island revision
+# The revision tie pairs are edited by every revision, so only they may be used again.
+set revision $::env(ECO_REVISION)
+set used_before {}
+if {[info exists ::env(ECO_USED_SPARES)] && $::env(ECO_USED_SPARES) ne ""} {
+    set channel [open $::env(ECO_USED_SPARES)]
+    foreach line [split [read $channel] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        if {![llength $words] || [string match #* [lindex $words 0]]} continue
+        if {[llength $words] != 4} { error "metal_eco: $::env(ECO_USED_SPARES): '$line' is not instance cell island revision" }
+        lappend used_before $words
+    }
+    close $channel
+    puts "Used spares: [llength $used_before] entries of earlier revisions in $::env(ECO_USED_SPARES)"
+}
+set used_earlier [dict create]
+foreach entry $used_before {
+    lassign $entry name - - earlier
+    if {$earlier >= $revision} { error "metal_eco: $name is listed as used by revision $earlier, not before $revision" }
+    dict set used_earlier [plain $name] $earlier
+}
+proc revision_tie {name} { return [regexp {\.g_revision\[[0-9]+\]\.u_revision\.u_(high|low)$} $name] }
+
 # change list
 # Every line is checked against the database as the edits above it leave it, and any fault
-# stops the stage before the first edit.
+# stops the stage before the first edit. Spare pins are edited with disconnect and connect. A
+# base cell may only have an input pin moved onto a net that spares drive, and only by a move
+# line, which names it.
+
+# net of a pin as the edits so far leave it
+proc pin_net {inst pin} {
+    set key [plain [$inst getName]]/$pin
+    if {[dict exists $::pins $key]} { return [dict get $::pins $key] }
+    return [net_name [$inst findITerm $pin]]
+}
+
 proc check_edit {words} {
     set command [lindex $words 0]
     switch -- $command {
@@ -68,12 +102,19 @@ proc check_edit {words} {
             if {![dict exists $::spares [plain [$inst getName]]]} {
                 return "$inst_name ([[$inst getMaster] getName]) is not in the spare map, so it may not be edited"
             }
+            set spare [plain [$inst getName]]
+            if {[dict exists $::used_earlier $spare] && ![revision_tie $spare]} {
+                return "$inst_name was used by revision [dict get $::used_earlier $spare], so it may not be edited again"
+            }
+            dict set ::used_now $spare 1
             set key [plain [$inst getName]]/$pin
-            set now [expr {[dict exists $::pins $key] ? [dict get $::pins $key] : [net_name $iterm]}]
+            set now [pin_net $inst $pin]
             if {$command eq "disconnect"} {
                 if {$now eq ""} { return "$inst_name/$pin is on no net" }
                 dict set ::pins $key ""
+                dict set ::listed_nets $now 1
             } else {
+                dict set ::listed_nets [plain $net_name] 1
                 set net [find_net $net_name]
                 if {$net eq "NULL" && ![dict exists $::created [plain $net_name]]} { return "unknown net $net_name" }
                 if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} { return "$net_name is a supply net" }
@@ -81,13 +122,71 @@ proc check_edit {words} {
                 dict set ::pins $key [plain $net_name]
             }
         }
+        move {
+            if {[llength $words] != 4} { return "move takes 3 names" }
+            lassign $words - inst_name pin net_name
+            set inst [find_inst $inst_name]
+            if {$inst eq "NULL"} { return "unknown instance $inst_name" }
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                return "unknown pin $pin of $inst_name ([[$inst getMaster] getName])"
+            }
+            if {[dict exists $::spares [plain [$inst getName]]]} {
+                return "$inst_name is a spare: edit it with disconnect and connect"
+            }
+            if {![$iterm isInputSignal]} {
+                return "$inst_name/$pin is not an input pin, and only input pins of base cells may move"
+            }
+            set net [find_net $net_name]
+            if {$net eq "NULL" && ![dict exists $::created [plain $net_name]]} { return "unknown net $net_name" }
+            if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} { return "$net_name is a supply net" }
+            set key [plain [$inst getName]]/$pin
+            set now [pin_net $inst $pin]
+            if {$now eq ""} { return "$inst_name/$pin is on no net" }
+            if {$now eq [plain $net_name]} { return "$inst_name/$pin is on $net_name already" }
+            dict set ::pins $key [plain $net_name]
+            dict set ::listed_nets $now 1
+            dict set ::listed_nets [plain $net_name] 1
+            lappend ::moves [list $inst_name $pin $now [plain $net_name]]
+        }
         default { return "unknown edit '$command'" }
+    }
+    return ""
+}
+
+# The net that a moved pin joins must be driven by a spare once every edit is made.
+proc spare_driver {net_name} {
+    set drivers {}
+    dict for {key net} $::pins {
+        if {$net ne $net_name} continue
+        set slash [string last / $key]
+        set inst [find_inst [string range $key 0 [expr {$slash - 1}]]]
+        if {[[$inst findITerm [string range $key [expr {$slash + 1}] end]] isOutputSignal]} {
+            lappend drivers [plain [$inst getName]]
+        }
+    }
+    set net [find_net $net_name]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            set key [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal] && ![dict exists $::pins $key]} {
+                lappend drivers [plain [[$iterm getInst] getName]]
+            }
+        }
+        if {[llength [$net getBTerms]]} { lappend drivers "a port" }
+    }
+    if {[llength $drivers] != 1} { return "net $net_name has [llength $drivers] drivers after the edits" }
+    if {![dict exists $::spares [lindex $drivers 0]]} {
+        return "net $net_name is driven by [lindex $drivers 0], not by a spare"
     }
     return ""
 }
 
 set created [dict create]
 set pins [dict create]
+set used_now [dict create]
+set listed_nets [dict create]
+set moves {}
 set edits {}
 set faults 0
 set channel [open $::env(ECO_CHANGES)]
@@ -104,9 +203,31 @@ foreach line [split [read $channel] "\n"] {
     lappend edits $words
 }
 close $channel
+foreach move $moves {
+    lassign $move inst_name pin - net_name
+    set fault [spare_driver $net_name]
+    if {$fault ne ""} {
+        puts "Change list fault: $::env(ECO_CHANGES) move of $inst_name/$pin: $fault"
+        incr faults
+    }
+}
 if {$faults} { error "metal_eco: $faults faults in $::env(ECO_CHANGES), no edit made" }
 if {![llength $edits]} { error "metal_eco: $::env(ECO_CHANGES) holds no edit" }
-puts "Change list: [llength $edits] edits in $::env(ECO_CHANGES)"
+puts "Change list: [llength $edits] edits in $::env(ECO_CHANGES), [llength $moves] base pins moved"
+
+# used spares of this revision and the earlier ones, for the next revision and the picture
+set channel [open $folder/used_spares.txt w]
+puts $channel "# Spare cells used by metal revisions up to $revision, written by flow/metal_eco.tcl"
+puts $channel "# instance cell island revision"
+foreach entry $used_before { puts $channel [join $entry " "] }
+foreach name [lsort [dict keys $used_now]] {
+    puts $channel [join [list $name [[[find_inst $name] getMaster] getName] [dict get $spares $name] $revision] " "]
+}
+close $channel
+if {[info exists ::env(ECO_CHECK_ONLY)] && $::env(ECO_CHECK_ONLY)} {
+    puts "Change list accepted, no edit made"
+    exit 0
+}
 
 # timing of the base, on its final stage's corner copies
 foreach corner {slow fast} { read_spef -corner $corner $base/6_final.$corner.spef.core }
@@ -124,6 +245,69 @@ proc read_path_slacks {} {
 }
 set base_slacks [read_path_slacks]
 set cell_count [llength [$block getInsts]]
+
+# Fanout, load and slews of a net: slews are the worst over the net's pins, late at the slow
+# corner and early at the fast one.
+proc net_figures {name} {
+    set net [find_net $name]
+    set driver "-"
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+        } elseif {[$iterm isInputSignal]} {
+            incr fanout
+        }
+    }
+    set late 0.0
+    set early 0.0
+    set sta_net [get_nets [escaped $name]]
+    foreach pin [get_pins -of_objects $sta_net] {
+        foreach edge {rise fall} {
+            set late [expr {max($late, [get_property $pin slew_max_$edge])}]
+            set early [expr {max($early, [get_property $pin slew_min_$edge])}]
+        }
+    }
+    return [list $driver $fanout [get_property $sta_net capacitance] $late $early]
+}
+
+# Endpoints that the change touches: those reached through a net that the list names, before the
+# edits, and through a touched net after them. Slack is setup at the slow corner and hold at the
+# fast one, over every path to the endpoint.
+proc endpoints_through {names} {
+    set endpoints [dict create]
+    foreach name $names {
+        if {[find_net $name] eq "NULL"} continue
+        set sta_net [get_nets [escaped $name]]
+        foreach {corner delay} {slow max fast min} {
+            foreach path [find_timing_paths -through $sta_net -path_delay $delay -scenes $corner \
+                    -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                dict set endpoints [get_full_name [get_property $path endpoint]] 1
+            }
+        }
+    }
+    return [dict keys $endpoints]
+}
+
+proc endpoint_slacks {endpoints} {
+    set slacks [dict create]
+    foreach name $endpoints {
+        set pin [get_pins -quiet [escaped $name]]
+        if {$pin eq ""} { set pin [get_ports [escaped $name]] }
+        foreach {corner delay} {slow max fast min} {
+            set paths [find_timing_paths -to $pin -path_delay $delay -scenes $corner]
+            dict set slacks $name $corner [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "-"}]
+        }
+    }
+    return $slacks
+}
+
+set base_nets [dict create]
+foreach name [dict keys $listed_nets] {
+    if {[find_net $name] ne "NULL"} { dict set base_nets $name [net_figures $name] }
+}
+set base_endpoints [endpoints_through [dict keys $listed_nets]]
+set endpoint_base [endpoint_slacks $base_endpoints]
 
 # router markers of the base, such as the supply pads' own shorts on TopMetal2
 proc read_markers {file} {
@@ -207,6 +391,16 @@ foreach words $edits {
             lift_dont_touch $inst
             lift_dont_touch $net
             [$inst findITerm $pin] connect $net
+            lappend touched $net
+        }
+        move {
+            set iterm [[find_inst $inst_name] findITerm $pin]
+            set net [find_net $net_name]
+            lappend touched [$iterm getNet]
+            lift_dont_touch [$iterm getNet]
+            $iterm disconnect
+            lift_dont_touch $net
+            $iterm connect $net
             lappend touched $net
         }
     }
@@ -301,6 +495,9 @@ save_stage 6_final
 extract_corners $folder/6_final
 report_stage 6_final
 set eco_slacks [read_path_slacks]
+set touched_names [lmap net $touched { plain [$net getName] }]
+set endpoints [lsort -unique [concat $base_endpoints [endpoints_through $touched_names]]]
+set endpoint_eco [endpoint_slacks $endpoints]
 
 # acceptance report
 set channel [open $reports/6_final_acceptance.txt w]
@@ -320,32 +517,43 @@ dict for {pin slacks} $eco_slacks {
     puts $channel [format "%-48s %9s %9s %9s %9s" {*}$row]
 }
 
-# Slews are the worst over the net's pins: late at the slow corner and early at the fast one.
 puts $channel ""
-puts $channel "Touched nets"
-puts $channel [format "%-44s %-36s %6s %8s %9s %9s" net driver fanout cap_pf slew_slow slew_fast]
+puts $channel "Base input pins moved onto spare-driven nets"
+puts $channel [format "%-48s %-28s %-28s" pin from to]
+foreach move $moves {
+    lassign $move inst_name pin from to
+    puts $channel [format "%-48s %-28s %-28s" [plain $inst_name]/$pin $from $to]
+}
+
+puts $channel ""
+puts $channel "Touched nets, before and after (fanout, load in pF, slew in ns)"
+puts $channel [format "%-44s %-36s %6s %6s %7s %7s %9s %9s %9s %9s" net driver \
+    fan_was fanout cap_was cap slow_was slew_slow fast_was slew_fast]
 foreach net $touched {
-    set name [$net getName]
-    set driver "-"
-    set fanout 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-        } elseif {[$iterm isInputSignal]} {
-            incr fanout
+    set name [plain [$net getName]]
+    lassign [net_figures $name] driver fanout cap late early
+    set was [expr {[dict exists $base_nets $name] ? [dict get $base_nets $name] : {- - - - -}}]
+    lassign $was - fanout_was cap_was late_was early_was
+    set row [list $name $driver $fanout_was $fanout]
+    foreach {before after} [list $cap_was $cap $late_was $late $early_was $early] {
+        lappend row [expr {$before eq "-" ? "-" : [format %.3f $before]}] [format %.3f $after]
+    }
+    puts $channel [format "%-44s %-36s %6s %6s %7s %7s %9s %9s %9s %9s" {*}$row]
+}
+
+puts $channel ""
+puts $channel "Endpoints reached through the touched nets, worst slack before and after (ns)"
+puts $channel [format "%-56s %9s %9s %9s %9s" endpoint setup_was setup hold_was hold]
+foreach name $endpoints {
+    set row [list $name]
+    foreach corner {slow fast} {
+        set before [expr {[dict exists $endpoint_base $name] ? [dict get $endpoint_base $name $corner] : "-"}]
+        set after [dict get $endpoint_eco $name $corner]
+        foreach value [list $before $after] {
+            lappend row [expr {$value eq "-" ? "-" : [format %.3f $value]}]
         }
     }
-    set late 0.0
-    set early 0.0
-    set sta_net [get_nets [escaped $name]]
-    foreach pin [get_pins -of_objects $sta_net] {
-        foreach edge {rise fall} {
-            set late [expr {max($late, [get_property $pin slew_max_$edge])}]
-            set early [expr {max($early, [get_property $pin slew_min_$edge])}]
-        }
-    }
-    puts $channel [format "%-44s %-36s %6d %8.4f %9.3f %9.3f" [plain $name] $driver $fanout \
-        [get_property $sta_net capacitance] $late $early]
+    puts $channel [format "%-56s %9s %9s %9s %9s" {*}$row]
 }
 
 # The spare flops' clock pins against the registers on the leaf net that they branch from: the

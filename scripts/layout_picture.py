@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the final layout: cells, macros, pads, the fuse keep-out, the spare islands and marked windows."""
+"""Picture of the final layout: cells, macros, pads, the fuse keep-out, the spare islands, the spares that metal revisions used and marked windows."""
 
 import argparse
 import os
@@ -26,6 +26,7 @@ STYLES = {
     "windows": (7, 0xd32f2f, 0xd32f2f, 1, 3),
     "labels": (8, 0x000000, 0x000000, 1, 1),
     "spares": (9, 0x7b1fa2, 0x4a0072, 0, 1),
+    "used": (10, 0xff1744, 0xb71c1c, 0, 1),
 }
 
 
@@ -55,12 +56,27 @@ def spare_cells(path):
     return cells
 
 
+def used_spares(path):
+    """Spare cells that metal revisions used (instance cell island revision), with their revisions."""
+    used = {}
+    if path:
+        for line in open(path):
+            words = line.split()
+            if not words or line.startswith("#"):
+                continue
+            if len(words) != 4 or not words[3].isdigit():
+                raise SystemExit(f"layout_picture: {path}: '{line.strip()}' is not instance cell island revision")
+            used.setdefault(words[0].replace("\\", ""), []).append(int(words[3]))
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--window", action="append", default=[],
                         help="marked window as 'LABEL:X0,Y0,X1,Y1' in um")
     parser.add_argument("--spares", help="spare map (instance cell x y island); its islands are drawn in their own colour")
+    parser.add_argument("--used-spares", help="used spares (instance cell island revision); drawn over their islands")
     parser.add_argument("--width", type=int, default=1100)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -86,6 +102,8 @@ def main():
     layers = {name: picture.layer(style[0], 0) for name, style in STYLES.items()}
     sizes = macro_sizes()
     spares = spare_cells(arguments.spares)
+    used = used_spares(arguments.used_spares)
+    used_boxes = {}
     islands = {}
 
     def footprint(instance, name):
@@ -105,6 +123,8 @@ def main():
             # picture's scale; each hook tie on its own
             key = spares[instance_name] if spares[instance_name] != "hook" else "hook " + instance_name
             islands[key] = islands.get(key, db.Box()) + box
+            if instance_name in used:
+                used_boxes[instance_name] = box
             rows.insert(box)
             continue
         if name.startswith("RM_IHPSG13"):
@@ -131,6 +151,18 @@ def main():
     if arguments.spares:
         hooks = sum(1 for key in islands if key.startswith("hook "))
         print(f"spares: {len(islands) - hooks} islands and {hooks} hook ties of {len(spares)} mapped cells drawn")
+
+    # used spares over their islands, a little larger again so that a single cell shows
+    for box in used_boxes.values():
+        canvas.shapes(layers["used"]).insert(box.enlarged(round(3 / dbu)))
+    if arguments.used_spares:
+        missing = sorted(set(used) - set(used_boxes))
+        if missing:
+            raise SystemExit(f"layout_picture: used spares not in the spare map or the DEF: {' '.join(missing[:5])}")
+        revisions = sorted({revision for entries in used.values() for revision in entries})
+        counts = ", ".join(f"revision {revision} {sum(revision in entries for entries in used.values())}"
+                           for revision in revisions)
+        print(f"used spares: {len(used_boxes)} cells drawn ({counts})")
 
     blockage = source.find_layer(db.LayerInfo("PLACEMENT_BLK"))
     if blockage is not None:

@@ -1,7 +1,7 @@
-# Sign-off configuration of release 1.3's metal-only change, on the base layout that
-# sfm_chip.toml signs off. The limits are the specification's.
+# Sign-off configuration of metal revision 2 (release 1.3), on the base layout that sfm_chip.toml
+# signs off. The limits are the specification's.
 include = ["signoff/sfm_chip.limits.toml", "signoff/sfm_chip.sources.toml"]
-design = "build/eco/src/design.json"
+design = "build/eco/rev2/src/design.json"
 # tool time-outs times four: the netlist-against-RTL check had no verdict after 55 minutes at one
 patience = 4
 
@@ -9,13 +9,13 @@ patience = 4
 [vars]
 power_run = "workload"
 
-# the change list on the base's final layout (make eco-layout), and the patched RTL synthesized
-# by the base's script (make eco-synth)
+# revision 2's change list on the base's final layout (make rev2-layout), and the patched RTL
+# synthesized by the base's script (make rev2-synth)
 [files]
-synth = "build/sfm_chip_eco/1_synth.v"
-odb = "build/sfm_chip_eco/6_final_signoff.odb"
-def = "build/sfm_chip_eco/6_final.def"
-gds = "build/sfm_chip_eco/6_final.gds"
+synth = "build/sfm_chip_rev2/1_synth.v"
+odb = "build/sfm_chip_rev2/6_final_signoff.odb"
+def = "build/sfm_chip_rev2/6_final.def"
+gds = "build/sfm_chip_rev2/6_final.gds"
 
 # Metal1 to Metal5 and Via1 to Via4 are free; the cut to the cells and the top layers are not.
 [frozen]
@@ -94,7 +94,7 @@ reason = "The 10 pF board load is above the 16 mA output pad's own Liberty limit
 # BIST whose operation bits work finds it.
 [[extra_bench]]
 top = "bist_fault_tb"
-files = ["build/eco/src/tb/faulty_sram.sv", "build/eco/src/tb/bist_fault_tb.sv"]
+files = ["build/eco/rev2/src/tb/faulty_sram.sv", "build/eco/rev2/src/tb/bist_fault_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+fault=none",
@@ -110,7 +110,7 @@ plusargs = [
 # uses the kit's SRAM models, as the chip bench does.
 [[extra_bench]]
 top = "edge_tb"
-files = ["build/eco/src/tb/edge_tb.sv"]
+files = ["build/eco/rev2/src/tb/edge_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+case=enable_edge",

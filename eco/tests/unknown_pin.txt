@@ -1,4 +1,4 @@
-# fails with: unknown pin C of spare_read_nand0
+# fails with: unknown pin C of spare_6_2_nand0
 # A two-input NAND has pins A, B and Y.
 
-disconnect spare_read_nand0 C
+disconnect spare_6_2_nand0 C
