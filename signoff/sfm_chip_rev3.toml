@@ -43,11 +43,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Against the base, both change lists count. Revision 2's touches 44 nets and revision 3's 9:
-# the 2 it creates, the 3 base nets that it taps or moves pins from (net7319, net10047,
-# table_start), 2 spare tie nets and the 2 nets of revision bit 0, which revision 2 touched as
-# well. That makes 51 nets. Each ECO stage lets a held neighbour go only within 2 um of a router
-# marker that its edits cause, and 5 more for each of the two revisions allow for them.
+# Against the base, both change lists count. Revision 2's touches 44 nets. Revision 3's touches
+# 13: the 4 it creates, the 3 base nets that it taps or moves pins from (net7319, net10047,
+# table_start), 4 spare tie nets and the 2 nets of revision bit 0. The tie nets and the revision
+# nets are among revision 2's 44, so the two lists touch 51 nets. Each ECO stage lets a held
+# neighbour go only within 2 um of a router marker that its edits cause, and 5 more for each of
+# the two revisions allow for them.
 [[goal]]
 figure = "nets_rerouted"
 max = 61
