@@ -412,3 +412,71 @@ not flag them.
        testbench copy tests a clear in the frame right after an ignored write
        and an ignored write in the frame right after a clear.
      - Those two runs of the chip testbench copy.
+
+Release 1.4
+-----------
+
+The plan for metal revision 3 was reviewed against the requirements, the
+landed RTL, change list, ECO script and make fragments. M1 to M5 are its
+findings. The review also worked the restarts at A-3 to A+3 through the fixed
+register file and found them sound, but it had no tap lengths, hold figures or
+gate-level run times, which the revision's acceptance report and record give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The fix moves the table_done input of TABLE_VALID's next-state gate, a
+       base cell. The ECO script stops on any cell outside the spare map, and
+       TABLE_VALID has no hook.
+     - high
+     - The change-list reader gains one edit, ``move``: an input pin of a
+       base cell that the list names may move onto a net that spares drive.
+       Base output pins and every other base cell stay untouchable.
+     - ``make eco-reader-test``: ``move_base_input`` must be accepted,
+       ``base_output`` and ``move_not_spare_driven`` refused; the frozen check
+       of ``signoff/sfm_chip_rev3.toml``.
+   * - M2
+     - Revision 2 moved revision bit 0 by reconnecting both ties of its pair,
+       and revision 3 must move it back with the same two pins, so a rule that
+       refuses every spare pin an earlier revision used refuses the ID change.
+     - high
+     - The reader refuses an edit of a spare that an earlier revision used,
+       and exempts the revision tie pairs, which every revision moves.
+     - ``make eco-reader-test``: ``reused_spare`` refused; ID 0x5F33 in
+       revision 3's benches on the RTL and the netlists.
+   * - M3
+     - With TABLE_VALID fixed alone, a restart in A-1 still sets the sticky
+       TABLE_DONE from the cancelled load's table_done in A+1, and ``irq``
+       rises about 285 us before the new load ends.
+     - medium
+     - The gated completion also sets TABLE_DONE. The settings clock gate
+       keeps the raw table_done. The interface gives the outcome at each
+       offset.
+     - The unit restart testbench (``make restart-bench``) at A-3 to A+3 and
+       revision 3's chip testbench copy with its chained restarts.
+   * - M4
+     - make applied every ``eco/*.patch`` in name order to one copy, so a
+       revision 3 patch either fails to apply or turns revision 2's copy into
+       revision 3.
+     - medium
+     - Each revision has its own patch folder, source copy and layout folder.
+       Revision 3's copy applies revision 2's patches and then its own.
+     - Revision 2's final DEF compared byte for byte with release 1.3's
+       build.
+   * - M5
+     - The floorplan check unpacks exactly five fields of each spare map line
+       and the picture drops other lines, so a revision column in the map
+       fails CI and hides the spares.
+     - medium
+     - The base's spare map stays as it is. The ECO stage writes
+       ``used_spares.txt`` with the revision that used each spare, which the
+       reader and the layout picture read.
+     - CI's floorplan check on the base, ``make rev3-check-floorplan`` and the
+       layout picture.

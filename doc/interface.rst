@@ -11,8 +11,9 @@ power-up it loads the model tables through the sample bus, writes each channel's
 noise settings, and then enables the channels it wants to track.
 
 Everything below is seen at the pins. How the chip does it is in the
-Prescott-SFM specification. This document describes metal revision 2 (ID
-0x5F32), the die that ships, and section `ID`_ lists what revision 1 lacks.
+Prescott-SFM specification. This document describes metal revision 3 (ID
+0x5F33), the die that ships, and section `ID`_ lists how revisions 1 and 2
+differ from it.
 
 
 Pins
@@ -312,7 +313,7 @@ reset by ``rst_n``.
    * - 0x00
      - ID
      - RO
-     - 0x5F32
+     - 0x5F33
      - Product code and metal revision
    * - 0x01
      - COMMAND
@@ -435,7 +436,7 @@ ID
      - 0x5F3
    * - 3:0
      - Metal revision
-     - 2
+     - 3
 
 Each change made in metal and vias alone steps the metal revision by one, and
 the product code stays.
@@ -450,11 +451,17 @@ the product code stays.
    * - 1
      - 0x5F31
      - Base layers. STATUS bit 12 and IRQ_ENABLE bit 12 read 0 and ignore
-       writes. Earlier releases also read 0x5F31.
+       writes. Has the table-restart erratum (`Known erratum`_). Earlier
+       releases also read 0x5F31.
    * - 2
      - 0x5F32
      - Adds ENABLE_IGNORED (STATUS bit 12) and its interrupt enable
-       (IRQ_ENABLE bit 12)
+       (IRQ_ENABLE bit 12). Has the table-restart erratum.
+   * - 3
+     - 0x5F33
+     - Revision 2 with the table-restart erratum fixed. A load cancelled by a
+       restart sets neither TABLE_VALID nor TABLE_DONE, so TABLE_VALID is
+       never 1 while TABLE_BUSY or BIST_BUSY is set (`COMMAND`_)
 
 COMMAND
 -------
@@ -480,6 +487,34 @@ Writing 0 to a bit does nothing. When bits 0 and 1 are set in the same
 write, only BIST is considered. TABLE_LOAD is ignored while BIST_BUSY is set
 and restarts a load that is still waiting or running. BIST is ignored while
 TABLE_BUSY or BIST_BUSY is set.
+
+A command that meets the end of a load acts by the core cycle in which its
+write takes effect. Let A be the core cycle in which the memory takes word
+4095 of the running load. On revision 3 the outcomes are these:
+
+.. list-table:: Commands at the end of a load, revision 3
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Write takes effect
+     - Outcome
+   * - TABLE_LOAD up to A
+     - The running load is cancelled. TABLE_VALID stays 0 and the cancelled
+       load does not set TABLE_DONE. TABLE_BUSY stays 1 until the new load
+       ends, which sets TABLE_DONE and raises ``irq`` when IRQ_ENABLE bit 8
+       is set.
+   * - TABLE_LOAD in A+1 or later
+     - The running load has finished and sets TABLE_DONE. The new load then
+       clears TABLE_VALID.
+   * - BIST up to A
+     - Ignored, because TABLE_BUSY is set. The load finishes normally.
+   * - BIST in A+1 or later
+     - The load has finished and sets TABLE_DONE. BIST starts and clears
+       TABLE_VALID. In A+1 its clear takes precedence over the completion,
+       so TABLE_VALID stays 0.
+
+Revisions 1 and 2 differ only for a TABLE_LOAD in A-1 or A, as given under
+`Known erratum`_.
 
 STATUS
 ------
@@ -534,6 +569,12 @@ same cycle as the clear sets the bit again. ENABLE_IGNORED is set and cleared
 by host writes alone, and the core applies one host write at a time, so its
 set and its clear never coincide.
 
+On revision 3 TABLE_VALID is never 1 while TABLE_BUSY or BIST_BUSY is set,
+and TABLE_DONE is set only by a load that runs to its end. An enable write is
+then ignored exactly when TABLE_VALID is 0, which is the condition that sets
+ENABLE_IGNORED, so every ignored write is flagged. On revisions 1 and 2 a
+restart in the window of the `Known erratum`_ breaks both.
+
 BIST_RESULT
 -----------
 
@@ -546,10 +587,12 @@ CHANNEL_ENABLE
 
 A write is ignored, and the register stays 0, while TABLE_VALID is 0 or while
 TABLE_BUSY or BIST_BUSY is set. An ignored write sets ENABLE_IGNORED in
-STATUS, which raises ``irq`` when IRQ_ENABLE bit 12 is set. Starting a table
-load or BIST clears all four registers. A channel whose enable goes from 0 to
-1 starts from INIT_DEPTH, INIT_AMPLITUDE, the three INIT_VAR registers and a
-phase of zero at its next update. Its earlier state is not used.
+STATUS, which raises ``irq`` when IRQ_ENABLE bit 12 is set. On revisions 1
+and 2 a write can be taken under TABLE_BUSY, as given under `Known erratum`_.
+Starting a table load or BIST clears all four registers. A channel whose
+enable goes from 0 to 1 starts from INIT_DEPTH, INIT_AMPLITUDE, the three
+INIT_VAR registers and a phase of zero at its next update. Its earlier state
+is not used.
 
 NOISE_COMMAND
 -------------
@@ -680,25 +723,31 @@ takes 4,096 ``smp_clk`` periods (284.9 µs) after its frame.
      - Phase index 0 to 255, each as sin θ, cos 2θ, sin 3θ, cos 4θ
 
 When word 4095 is written, TABLE_VALID is set, TABLE_BUSY is cleared and the
-sticky TABLE_DONE is set. No sample is processed and no record is sent while
-TABLE_BUSY is set. The channel count runs on through the load, so the sample
-after word 4095 counts as channel 0, and the converter can resume its sweep
-there with or without ``smp_frame``.
+sticky TABLE_DONE is set. A restart at that moment is given under `COMMAND`_.
+No sample is processed and no record is sent while TABLE_BUSY is set. The
+channel count runs on through the load, so the sample after word 4095 counts
+as channel 0, and the converter can resume its sweep there with or without
+``smp_frame``.
 
 Known erratum
 -------------
 
-Both metal revisions have a window of two core cycles (17.4 ns) at the end of
-a load. A TABLE_LOAD write that takes effect in the core there, as the last
-word of the running load is written to its memory, restarts the load but
-leaves TABLE_VALID, TABLE_BUSY and TABLE_DONE all set for the new load. A
-CHANNEL_ENABLE write is then taken instead of ignored, and ENABLE_IGNORED is
-not set. A restart at a random time during a load hits the window about
-6 × 10\ :sup:`-5` of the time. The host must treat a load as finished only
-when STATUS shows TABLE_VALID at 1 with TABLE_BUSY at 0, and write the channel
-enables only then. TABLE_DONE alone is not enough, because in the window it
-comes from the load that was cut short. The cycle window and the simulation
-are in the run record "Table load restarted at its last word".
+Revisions 1 and 2 have a window of two core cycles (17.4 ns) at the end of a
+load, A-1 and A in the terms of `COMMAND`_. A TABLE_LOAD write that takes
+effect in the core there restarts the load but leaves TABLE_VALID and the
+sticky TABLE_DONE set, so STATUS shows TABLE_VALID, TABLE_BUSY and TABLE_DONE
+together for the whole of the new load. CHANNEL_ENABLE writes are then taken
+instead of ignored, ENABLE_IGNORED (revision 2) does not flag them, and the
+TABLE_DONE interrupt comes about 285 µs before the new load ends. A restart at
+a random time during a load hits the window about 6 × 10\ :sup:`-5` of the
+time. Revision 3 fixes the erratum.
+
+On revisions 1 and 2 the host must treat a load as finished only when STATUS
+shows TABLE_VALID at 1 with TABLE_BUSY at 0, and write the channel enables
+only then. TABLE_DONE alone is not enough, because in the window it comes from
+the load that was cut short. The rule holds on revision 3 too, so a host that
+may meet either revision can keep it. The cycle window and the simulation are
+in the run record "Table load restarted at its last word".
 
 
 Memory BIST
@@ -922,8 +971,7 @@ tester holds ``smp_frame`` and ``spi_mosi`` low and ``spi_cs_n`` high.
 
 The ``core_clk`` registers are cut into chains by their place on the die, so
 the chain lengths follow placement. The base layers of release 1.3, which
-its metal-only change keeps, have these chains, 8,356 scan flops in all. The
-two registers of the metal-only change are plain spare flops in no chain.
+every metal revision keeps, have these chains, 8,356 scan flops in all.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -956,4 +1004,5 @@ that the layout writes with the delivered netlist. A full load or unload
 takes as many shift cycles as the longest chain, 578 in the netlist above.
 
 The two registers that revision 2 adds, ENABLE_IGNORED and IRQ_ENABLE bit 12,
-are not in any chain, so the chains and their lengths are those of revision 1.
+are plain spare flops in no chain, and revision 3 adds no register, so the
+chains and their lengths are those of revision 1 on every revision.

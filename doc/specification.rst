@@ -1015,19 +1015,46 @@ ID holds the product code 0x5F3 in bits 15:4 and the metal revision in bits
 side, of which only the bit's own value is connected, so a change in Metal1
 and vias can flip the bit. Every change made in metal and vias alone steps the
 revision by one and keeps the product code. The base layers of release 1.3 are
-revision 1 (0x5F31), and its metal-only change, which adds ENABLE_IGNORED and
-its interrupt enable, is revision 2 (0x5F32).
+revision 1 (0x5F31). Revision 2 (0x5F32, release 1.3) adds ENABLE_IGNORED and
+its interrupt enable. Revision 3 (0x5F33, release 1.4) is revision 2 with the
+table-restart erratum of the interface fixed. It is made in metal and vias
+alone on revision 2's routed database and keeps the base layers of release
+1.3.
 
-Read data bit 12 and the input of the interrupt register each pass an OR gate
-whose second input is tied low, and the metal change drives that input from
-spare cells. The base RTL and scripts stay as they are, so that make still
-rebuilds the base database. The change's RTL and tests are kept as patches that
-``make eco-sources`` applies, in name order, to a copy of the sources in
-``build/eco/src``, along with a design description of that copy. In the
-patched RTL the new terms sit in the ordinary status word, read multiplexer
-and interrupt logic while the spare inputs stay tied. The two forms are
-logically equal, and equivalence of the changed layout with the patched RTL
-must show it.
+For revision 2, read data bit 12 and the input of the interrupt register each
+pass an OR gate whose second input is tied low, and the metal change drives
+that input from spare cells. In revision 3 a load's completion counts only
+when neither ``table_busy`` nor ``table_start`` is high, and this gated
+completion sets both TABLE_VALID and the sticky TABLE_DONE. A restart that
+reaches the register file in the cycle of the last word's acknowledge or the
+one before then cancels the load, as given under COMMAND in the interface.
+The settings clock gate keeps the raw completion in its enable, because an
+extra enabled cycle changes no register.
+
+This logic has no hook, so a change list may also move an input pin of a base
+cell onto a net that spares drive. Base output pins and every other base cell
+stay untouchable. The change-list reader refuses an edit of a spare that an
+earlier revision used, except the revision tie pairs, which every revision
+moves.
+
+The base RTL and scripts stay as they are, so that make still rebuilds the
+base database. Each revision keeps its RTL and test changes as patches in a
+folder of its own (``eco/rev2``, ``eco/rev3``). ``make rev2-sources`` and
+``make rev3-sources`` apply them, in name order, to a copy of the sources in
+``build/eco/rev2/src`` or ``build/eco/rev3/src``, along with a design
+description of that copy. Revision 3's copy applies revision 2's patches
+first and then its own. Each revision's change list edits the final layout of
+the revision before it, and the result goes to the revision's own layout
+folder (``build/sfm_chip_rev2``, ``build/sfm_chip_rev3``). The make targets
+carry the revision's name, for example ``rev3-layout``, ``signoff-rev3``,
+``scripts-rev3`` and ``rev3-handoff``. The ECO stage writes the spares used so
+far, each with the revision that used it, to ``used_spares.txt`` in the
+revision's layout folder, and the base's spare map stays as it is.
+
+In the patched RTL each change is ordinary logic. In revision 2 the new terms
+sit in the status word, read multiplexer and interrupt logic while the
+spare inputs stay tied. The two forms are logically equal, and equivalence of
+the changed layout with the patched RTL must show it.
 
 
 Verification and sign-off
@@ -1224,8 +1251,8 @@ sign-off's early checks on the placed design.
 
 The project's own scripts cover the rest. ``make signoff`` runs the
 floorplan, clock tree, scan shift, scan capture, reset and power checks on the
-base layout and on its metal-only change after sign-off of both, whatever the
-verdicts, and ``make ci`` the BIST fault bench, the
+base layout and on revision 3, the revision that ships, after sign-off of
+both, whatever the verdicts, and ``make ci`` the BIST fault bench, the
 edge bench, the floorplan and log checks and equivalence. Each of these scripts was seen to
 fail on a bad input.
 
@@ -1292,7 +1319,8 @@ The two registers of revision 2, ENABLE_IGNORED and IRQ_ENABLE bit 12, are
 spare flops, plain flops with an asynchronous reset on the free-running
 ``core_clk``. They are outside the scan chains, so the scan shift and capture
 checks do not reach them and the chain lengths and scan flop count stay those
-of revision 1. The patched RTL benches cover them.
+of revision 1. The patched RTL benches cover them. Revision 3 adds no
+register.
 
 The gate-level runs give every flip-flop 0.1 ns from clock to output, so
 that a register behind a clock gate or buffer does not take its neighbour's
@@ -1329,6 +1357,46 @@ resistances. The nominal extraction had read up to 0.57 ns more setup slack
 than sign-off on single-strength drivers of long nets (run record "Extraction
 in the layout stages against sign-off's"). Release 1.1 was laid out before
 that change.
+
+Metal revision 3
+----------------
+
+Revision 3 is tested against the interface's outcomes for commands at the end
+of a load, with A the core cycle in which the memory acknowledges word 4095.
+
+The unit testbench ``tb/unit/run.sh restart`` runs on revision 3's patched RTL
+(``make rev3-sources``). It restarts a load by TABLE_LOAD and by BIST at every
+offset from A-3 to A+3, sweeps edge 24 of the restart frame across the end of
+the load, and repeats at other ``smp_clk`` phases and at a frequency ratio
+other than one eighth, with writes to CHANNEL_ENABLE0 to 3. It checks
+TABLE_VALID, TABLE_BUSY, TABLE_DONE and its interrupt, the enables and
+ENABLE_IGNORED. ``make restart-bench`` runs it in CI on revision 3. It fails on
+revisions 1 and 2, and those runs stay outside CI as the erratum's listed
+miss.
+
+Revision 3's copy of the chip testbench (``eco/rev3/bench.patch``) chains
+restarts at A-2, A-1, A and A+1 in one run, each new load being the one that
+the next restart cuts. For each restart it checks STATUS in the window and
+after the new load, that the enable write is ignored and flagged, that
+``irq`` rises only at the end of a load that was not cancelled, and that a
+channel is processed correctly once the new load ends. On every STATUS read
+the copy checks that TABLE_VALID is never set together with TABLE_BUSY or
+BIST_BUSY. It runs on the RTL and every netlist through sign-off's bench check
+of revision 3's configuration (``signoff/sfm_chip_rev3.toml``). Every other
+bench that reads ID has a revision 3 copy that expects 0x5F33.
+
+``make eco-reader-test`` reads change lists as revision 3's would be read. One
+list, which moves an input pin of a base cell onto a net that a spare drives,
+must be accepted. The others must be refused, among them an edit of a base
+output pin and one of a spare pin that an earlier revision used.
+
+Revision 3's sign-off has a frozen check against the base's final database.
+The base layers, the pins, their order and the outline must be kept, and only
+Metal1 to Metal5 and Via1 to Via4 may change. Its goals allow no cell added,
+removed, resized or moved and bound the number of rerouted nets. Revision 2 is
+rebuilt on the way and must come out byte for byte as in release 1.3. ``make
+rev3-masks`` compares the GDS of revisions 2 and 3 layer by layer and lists
+the masks that revision 3 alters.
 
 
 Changes from the architecture
