@@ -502,7 +502,8 @@ write takes effect. Let A be the core cycle in which the memory takes word
      - The running load is cancelled. TABLE_VALID stays 0 and the cancelled
        load does not set TABLE_DONE. TABLE_BUSY stays 1 until the new load
        ends, which sets TABLE_DONE and raises ``irq`` when IRQ_ENABLE bit 8
-       is set.
+       is set. For a write in A, TABLE_BUSY is 0 in the single core cycle
+       A+1, which no STATUS read can see (`SPI`_).
    * - TABLE_LOAD in A+1 or later
      - The running load has finished and sets TABLE_DONE. The new load then
        clears TABLE_VALID.
