@@ -183,7 +183,20 @@ bist-fault:
 edge-bench:
 	$(EDGE_BENCH) $(BUILD_DIR)/verify/edge_bench
 
-ci: function bist-fault edge-bench place check equiv early
+# table loads restarted by TABLE_LOAD and BIST at their last word, on revision 3's RTL
+# Revisions 1 and 2 fail the same testbench (the table-restart erratum): restart-bench-rev1 and
+# restart-bench-rev2 keep those runs, outside CI.
+.PHONY: restart-bench restart-bench-rev1 restart-bench-rev2
+restart-bench: rev3-sources
+	RTL=build/eco/rev3/src/rtl BUILD_DIR=$(BUILD_DIR)/unit/rev3 tb/unit/run.sh restart
+
+restart-bench-rev1:
+	RTL=rtl BUILD_DIR=$(BUILD_DIR)/unit/rev1 tb/unit/run.sh restart
+
+restart-bench-rev2: rev2-sources
+	RTL=build/eco/rev2/src/rtl BUILD_DIR=$(BUILD_DIR)/unit/rev2 tb/unit/run.sh restart
+
+ci: function bist-fault edge-bench restart-bench place check equiv early
 
 clean:
 	rm -rf $(BUILD_DIR)
