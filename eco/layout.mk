@@ -43,11 +43,13 @@ $(REVISIONS:%=build/sfm_chip_%/6_final.ok): build/sfm_chip_%/6_final.ok: FORCE
 	$(call stage,$*_layout,$(LAYOUT_SETUP) flow/metal_eco.tcl $($*_CHANGES) $(call rev_start_views,$*),\
 	    $(call rev_stage_env,$*) ECO_CHANGES=$($*_CHANGES) BUILD_DIR=$(call rev_dir,$*) $(LAYOUT) flow/metal_eco.tcl)
 
-# GDS with fill made anew, and the database that sign-off reads
+# GDS with the metal fill made anew and the base's own Activ and GatPoly fill, and the database
+# that sign-off reads
 $(REVISIONS:%=%-gds): %-gds: build/sfm_chip_%/6_gds.ok
-$(REVISIONS:%=build/sfm_chip_%/6_gds.ok): build/sfm_chip_%/6_gds.ok: build/sfm_chip_%/6_final.ok FORCE
-	$(call stage,$*_gds,flow/gds.py $(call rev_dir,$*)/6_final.def,\
-	    $(KLAYOUT_PYTHON) flow/gds.py --def $(call rev_dir,$*)/6_final.def --output $(call rev_dir,$*)/6_final.gds)
+$(REVISIONS:%=build/sfm_chip_%/6_gds.ok): build/sfm_chip_%/6_gds.ok: build/sfm_chip_%/6_final.ok $(ECO_BASE_DIR)/6_gds.ok FORCE
+	$(call stage,$*_gds,flow/gds.py flow/base_fill.py $(call rev_dir,$*)/6_final.def $(ECO_BASE_DIR)/6_final.gds,\
+	    $(KLAYOUT_PYTHON) flow/gds.py --def $(call rev_dir,$*)/6_final.def --output $(call rev_dir,$*)/6_final.gds \
+	    && $(KLAYOUT_PYTHON) flow/base_fill.py --base $(ECO_BASE_DIR)/6_final.gds --gds $(call rev_dir,$*)/6_final.gds)
 
 $(REVISIONS:%=%-export): %-export: build/sfm_chip_%/6_export.ok
 $(REVISIONS:%=build/sfm_chip_%/6_export.ok): build/sfm_chip_%/6_export.ok: build/sfm_chip_%/6_final.ok FORCE
