@@ -1375,7 +1375,7 @@ revisions 1 and 2, and those runs stay outside CI as the erratum's listed
 miss.
 
 Revision 3's copy of the chip testbench (``eco/rev3/bench.patch``) chains
-restarts at A-2, A-1, A and A+1 in one run, each new load being the one that
+restarts at A-2, A-1, A and A+1 in its bringup run, each new load being the one that
 the next restart cuts. For each restart it checks STATUS in the window and
 after the new load, that the enable write is ignored and flagged, that
 ``irq`` rises only at the end of a load that was not cancelled, and that a
