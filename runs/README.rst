@@ -35,6 +35,9 @@ base of 185e2c6, signoff-7 (stopped)    GDS            +0.617    0        +0.099
 metal-only change on it, eco-1          GDS            +0.617    0        +0.099           0           0     964,439      metal-eco, signoff-7
 clean checkout of d420f48, signoff-8    GDS            +0.617    0        +0.099           0           0     964,439      release-1.3
 metal-only change of d420f48, eco-2     GDS            +0.617    0        +0.099           0           0     964,439      release-1.3
+revision 3 on spare_5_1, trial          6_final        +0.544    0        +0.100           0           0     964,439      metal-revision-3
+revision 3 on spare_6_1, spare_read     6_final        +0.551    0        +0.100           0           0     964,439      metal-revision-3
+same, partial sign-off rev3-p1          GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-3
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
@@ -83,3 +86,9 @@ signoff-7 and eco-1 ran side by side on the builds of commit 185e2c6. signoff-7 
 the kernel for want of memory after 12 checks had passed, so its row carries the base's slack
 check alone; eco-1 is the whole run of the metal-only change, whose cells and area are the
 base's (record "Sign-off of the release 1.3 base and its metal-only change").
+
+The three revision 3 rows edit revision 2's final database (the layout of eco-2, rebuilt byte
+for byte). The two layout rows carry the ECO stage's own figures on its extraction with
+sign-off's corner factors, and their DRC counts the router's markers that the base does not
+have. rev3-p1 ran sign-off's layout, logic and timing checks without the testbench, so its WNS
+and hold are sign-off's (func, slow setup and fast hold).
