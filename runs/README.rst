@@ -38,6 +38,7 @@ metal-only change of d420f48, eco-2     GDS            +0.617    0        +0.099
 revision 3 on spare_5_1, trial          6_final        +0.544    0        +0.100           0           0     964,439      metal-revision-3
 revision 3 on spare_6_1, spare_read     6_final        +0.551    0        +0.100           0           0     964,439      metal-revision-3
 same, partial sign-off rev3-p1          GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-3
+same, whole sign-off rev3-1             GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-3
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
@@ -90,5 +91,6 @@ base's (record "Sign-off of the release 1.3 base and its metal-only change").
 The three revision 3 rows edit revision 2's final database (the layout of eco-2, rebuilt byte
 for byte). The two layout rows carry the ECO stage's own figures on its extraction with
 sign-off's corner factors, and their DRC counts the router's markers that the base does not
-have. rev3-p1 ran sign-off's layout, logic and timing checks without the testbench, so its WNS
-and hold are sign-off's (func, slow setup and fast hold).
+have. rev3-p1 ran sign-off's layout, logic and timing checks without the testbench, and rev3-1
+every check with revision 3's testbench copies; their WNS and hold are sign-off's (func, slow
+setup and fast hold).

@@ -227,3 +227,55 @@ simulation is bound by the design's own update sequencer, not by the testbench.
 At gate level in rev3-1's gatesim check the chained bringup run printed the same four lines on
 every start and took 10.9, 14.2, 18.5 and 15.3 s on the final netlist (seeds 1 to 3 and all
 ones) and 3.5 to 5.4 s on the synthesized one; the workload run took 5.1 s on the final netlist.
+
+Whole sign-off, rev3-1
+----------------------
+
+``make signoff-rev3 SIGNOFF_FLAGS=--record`` on the build of commit caa51c7 (revision 3's layout,
+GDS and testbench copies; the later commits add records and documents) took 7,540 s, most of it
+the rtl check, while other runs shared the machine::
+
+    PASS  frozen       9 of 9 items passed, 238 s
+    PASS  bench        17 of 17 items passed, 2124 s
+    PASS  mutants      2 of 2 items passed, 2986 s
+    PASS  lvs          27 of 27 items passed, 3110 s
+    PASS  gatesim      24 of 24 items passed, 3893 s
+    PASS  drc          3 of 3 items passed, 4743 s
+    PASS  rtl          7 of 7 items passed, 7536 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS sfm_chip_rev3: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its 17 main figures went into ``runs/signoff.csv`` as the record of ``sfm_chip_rev3``.
+
+================================================ ==================== ====================
+Figure                                           eco-2 (revision 2)   rev3-1 (revision 3)
+================================================ ==================== ====================
+func setup, slow; hold, fast                     +0.617, +0.099 ns    +0.618, +0.099 ns
+shift setup, slow                                +0.426 ns            +0.423 ns
+worst ``request_addr`` to ``spi_read_data``      +0.825 ns            +0.826 ns
+nets rerouted against the base (goal)            41 (49)              48 (61)
+static drop VDD, VSS                             3.00, 2.70 mV        3.01, 2.70 mV
+sign-off power check                             73.44 mW             73.44 mW
+latency worst, cycles per update                 82, 8.00             82, 8.00
+coverage, chip testbench alone                   99.178%, 97.878%     99.2%, 97.9%
+coverage, all testbenches                        not printed          99.383%, 98.143%
+mutants, chip testbench alone                    27 of 30, 17 of 20   27 of 30, 17 of 20
+rtl points on random cycles                      341 of 27,493        339 of 27,493
+DRC, LVS                                         clean, 27 of 27      clean, 27 of 27
+================================================ ==================== ====================
+
+A run without ``--release`` prints the chip testbench's own coverage to one decimal, so the
+comparison with revision 2's three decimals waits for the release run. The project's scripts on
+revision 3's layout passed: floorplan check, scan shift and capture through 16 chains, the
+four-state reset on the patched RTL, its synthesis and the final netlist, and the power ratios
+(idle 7.8%, 2.829 of 36.156 mW; quarter load 35.3%, an estimate). ``make rev3-handoff`` and
+``make rev3-handoff-check`` then read the hand-off views back: 86 checks passed, 0 failed, and
+the result bus lay within 0.007 ns of rev3-1's windows.
+
+Not run
+-------
+
+The clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of release 1.4, which rebuilds the
+base and both revisions and signs off the base and revision 3, was not run, and neither was
+``--record`` on the base after it. ``make signoff-rev2`` was not run again; release 1.3's eco-2
+stands for revision 2, whose final DEF is unchanged.

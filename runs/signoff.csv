@@ -33,3 +33,20 @@ sfm_chip_eco,setup_slack_ns,0.425616
 sfm_chip_eco,synth_cells,37770
 sfm_chip_eco,timed_endpoints,36694
 sfm_chip_eco,wire_length_um,3.7888e+06
+sfm_chip_rev3,bench_cycles_per_update,8
+sfm_chip_rev3,bench_latency_cycles,67
+sfm_chip_rev3,bench_sustained_end_ns,355122
+sfm_chip_rev3,bench_sustained_start_ns,307126
+sfm_chip_rev3,cell_area_um2,964439
+sfm_chip_rev3,core_area_um2,2.75886e+06
+sfm_chip_rev3,die_area_um2,5.88392e+06
+sfm_chip_rev3,excepted_endpoints,2445
+sfm_chip_rev3,exceptions,33
+sfm_chip_rev3,hold_slack_ns,0.099029
+sfm_chip_rev3,max_delays_ns,146.95
+sfm_chip_rev3,period_ns,8.695
+sfm_chip_rev3,power_mw,73.4407
+sfm_chip_rev3,setup_slack_ns,0.422512
+sfm_chip_rev3,synth_cells,37786
+sfm_chip_rev3,timed_endpoints,36694
+sfm_chip_rev3,wire_length_um,3.78915e+06

@@ -10,10 +10,11 @@ standard cells, nine single-port SRAMs and a ring of 68 pads.
 
 ![Layout of sfm_chip](doc/layout.png)
 
-The picture is drawn from the final DEF of the metal-only change of release
-1.3 by `make eco-layout-picture`: standard cells in green (clock buffers and
-gates in orange), the 49 spare islands in purple, the nine SRAMs in blue, the
-pad ring in pink and the fuse keep-out hatched.
+The picture is drawn from the final DEF of metal revision 3 by `make
+ship-layout-picture`: standard cells in green (clock buffers and gates in
+orange), the 49 spare islands in purple with the spare cells that metal
+revisions used in red, the nine SRAMs in blue, the pad ring in pink and the
+fuse keep-out hatched.
 
 The plan is in [doc/specification.rst](doc/specification.rst), everything seen
 at the pins and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -24,7 +25,106 @@ in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-Release 1.3 is **signed off** at commit d420f48. Its base layers carry spare
+Release 1.3 (commit d420f48) is the last signed-off release, and its die,
+metal revision 2 (ID 0x5F32), is the one signed off for shipping. Release 1.4
+fixes the table-restart erratum in metal and vias alone as metal revision 3
+(ID 0x5F33) and is **not released yet**: its clean-checkout release run has
+not been made (What is open). At commit caa51c7 revision 3 is built on
+revision 2's routed database, which rebuilt byte for byte as in release 1.3,
+and the sign-off run rev3-1 (`make signoff-rev3 SIGNOFF_FLAGS=--record` on
+that build) printed **SIGNOFF PASS (30 checks passed, nothing open)** with the locked limits and the locked
+testbenches, frozen check included. The project's scripts passed on revision
+3's layout. The figures below are revision 3's from rev3-1 unless a row names
+another run, with revision 2's from eco-2 in brackets. `runs/metal-revision-3.rst`
+holds the record.
+
+`make rev3-handoff` and `make rev3-handoff-check` on rev3-1's build read every
+hand-off view of revision 3 back (86 checks passed, 0 failed), with the result
+bus within 0.007 ns of rev3-1's windows. The read-back windows equal those of
+release 1.3's hand-off of revision 2 (slow corner: outputs change -0.057 to
++1.396 ns after `res_clk` falls), which the integration notes' table gives. `doc/power.rst` and its drop map still show revision 2's layout
+(eco-2); revision 3's power ratios and drop are in the table below.
+
+| Target (specification; release 1.4 bar) | Measured on revision 3 [revision 2] | Run |
+|---|---|---|
+| 115 MHz (8.695 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV (release 1.4: func setup at least +0.58 ns, every `request_addr` to `spi_read_data` endpoint at least +0.80 ns) | func setup WNS +0.618 ns [+0.617], TNS 0; worst `request_addr` to `spi_read_data` endpoint +0.826 ns [+0.825] | rev3-1 |
+| Hold at slow and fast, uncertainty 0.05 ns (release 1.4: at least +0.09 ns fast) | func hold WNS +0.099 ns at the fast corner [+0.099] | rev3-1 |
+| Scan shift at 25 MHz (release 1.4: shift setup at least +0.40 ns) | +0.423 ns [+0.426], at an island reset buffer's unloaded output | rev3-1 |
+| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner | rev3-1 |
+| Utilization 52% at RTL freeze, core 1.3 times taller than wide (release 1.4: die 5,883,918 um2, core as at freeze) | core 1456.80 x 1893.78 um, die 2217 x 2654 um (5,883,918 um2) | rev3-1, floorplan check |
+| Static IR drop at most 2% per rail at 1.25 times full load (release 1.4: no more than 0.1 mV above revision 2's) | 3.01 mV (0.25%) on VDD and 2.70 mV on VSS at full load [3.00, 2.70], fed at the twelve core supply pads | rev3-1 ir check |
+| Idle standard-cell power at most 15% of full load (release 1.4: at most 9.0%) | 7.8% (2.829 of 36.156 mW) [7.8%, 2.828 of 36.155 mW] | power script on revision 3's layout |
+| Quarter-load core power at most 40% of full load (release 1.4: at most 36.0%) | 35.3% [35.3%], an estimate (typical-only SRAM energy) | power script on revision 3's layout |
+| Full-load cell power, no specification target (release 1.4: at most 36.6 mW) | 36.156 mW [36.155] | power script on revision 3's layout |
+| At most 96 core cycles from sample capture to result (release 1.4: no worse than 82) | 82 worst over all testbench runs [82], 67 at full load | rev3-1 bench check |
+| One update every 8 cycles (14.375 M updates/s) | 8.00 cycles per update at full load [8.00] | rev3-1 bench check and goals |
+| Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes | rev3-1 |
+| Metal-only change with the base layers of release 1.3 kept (release 1.4: no cell added, removed, resized or moved; rerouted nets bounded by both change lists) | frozen check against the base's final database: 0 cells added, removed, resized or moved, 48 nets rerouted (goal at most 61); Cont and TopVia1 to TopMetal2, pins, pin order and outline kept | rev3-1 |
+| Masks stated | 9 masks differ from revision 2: Metal1 to Metal5 and Via1 to Via4. Activ, GatPoly, Cont and the layers above Metal5 equal the base's | `make rev3-masks` |
+| Fuse keep-out in the north-east corner, one sixth of each side | 242.8 x 315.6 um, blocked for placement and Metal1 to Metal5 | floorplan check on revision 3 |
+| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included, 0 violations; LVS 27 of 27 (152,017 instances, 53,336 nets) | rev3-1 |
+| Coverage of 90% of lines and branches, mutants 26 of 30 and control 14 of 20 (release 1.4: no lower than revision 2's 99.178%, 97.878%, 27 of 30, 17 of 20) | chip testbench alone 99.2% of lines and 97.9% of branches, which this run prints to one decimal [99.178%, 97.878%]; 99.383% and 98.143% with all testbenches. Mutants 27 of 30 and control 17 of 20 by the chip testbench alone (19 of 20 with all) [27 of 30, 17 of 20] | rev3-1 |
+| 16 scan chains, four-state reset | shift through all 16 chains and capture pass on revision 3, four-state reset passes on its patched RTL, its synthesis and its final netlist | project scripts on revision 3 |
+| Cells, planned about 31,000 | 37,786 at synthesis of revision 3's RTL, 52,733 in the final layout with 1,078 spares | synthesis, final stage |
+
+### Release 1.4 (not released)
+
+Release 1.4 makes metal revision 3 on revision 2's routed database, with the
+base layers of release 1.3 kept. The records are `runs/metal-revision-3.rst`
+and `runs/table-restart.rst`.
+
+- The fix: a table load's completion counts only when neither `table_busy`
+  nor `table_start` is high, and that gated completion sets TABLE_VALID and
+  the sticky TABLE_DONE. A restart up to cycle A now cancels the load cleanly
+  (TABLE_VALID 0, no TABLE_DONE or interrupt until the new load ends), and
+  TABLE_VALID is never 1 under TABLE_BUSY or BIST_BUSY (`doc/interface.rst`,
+  COMMAND and STATUS).
+- `eco/rev3/changes.txt` builds the gated completion from the last free NOR
+  of island `spare_6_1` and two inverters and a NOR of `spare_read`, moves the
+  `table_done` inputs of the two next-state gates (`_58046_` A1 and `_58249_`
+  A_N) onto it with the change list's new move edit, and moves revision bit 0
+  back to its tie-high: 26 edits touching 13 nets. Against the base, both
+  revisions together reroute 48 nets and alter 9 masks, Metal1 to Metal5 and
+  Via1 to Via4. A first version on island `spare_5_1`, 180 um away, routed
+  two of its nets over 850 um with slews up to 1.9 ns and was dropped.
+- Each revision has its own patch folder (`eco/rev2`, `eco/rev3`), source copy
+  and layout folder; revision 3's copy applies revision 2's patches and then
+  its own. The change-list reader refuses base output pins, targets that no
+  spare drives and spares that an earlier revision used, except the revision
+  tie pairs (`make eco-reader-test`, 8 lists). The ECO stage writes
+  `used_spares.txt`, which the reader and the picture read, and a revision's
+  GDS takes the base's own Activ and GatPoly fill.
+- Revision 3's testbench copies expect 0x5F33, and the chip testbench's
+  bringup run chains restarts in A-2, A-1, A and A+1. The unit restart
+  testbench runs in CI on revision 3.
+
+What it cost against revision 2, from eco-2 and rev3-1 (timing, checks) and
+the power script on each layout (power):
+
+| Figure | Revision 2 (eco-2) | Revision 3 (rev3-1) |
+|---|---|---|
+| func setup WNS, slow | +0.617 ns | +0.618 ns |
+| func hold WNS, fast | +0.099 ns | +0.099 ns |
+| shift setup WNS, slow | +0.426 ns | +0.423 ns |
+| Worst `request_addr` to `spi_read_data` endpoint, slow | +0.825 ns | +0.826 ns |
+| Cells, cell area | 52,733; 964,439 um2 | 52,733; 964,439 um2 |
+| Nets rerouted against the base | 41 | 48 |
+| Idle / full-load cells | 7.8% (2.828 of 36.155 mW) | 7.8% (2.829 of 36.156 mW) |
+| Quarter / full-load core | 35.3% | 35.3% |
+| Sign-off power check, whole die | 73.44 mW | 73.44 mW |
+| Static drop at full load, VDD and VSS | 3.00, 2.70 mV | 3.01, 2.70 mV |
+| Coverage, lines and branches (chip testbench) | 99.178%, 97.878% | 99.2%, 97.9% (one decimal) |
+| Mutants, all and control draw (chip testbench) | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+
+### Release 1.3
+
+Release 1.3 is commit d420f48. It readies the base layers for a fix in metal
+and vias alone and makes the first such fix. The function, the pins and the
+outline of the base are release 1.2's, and ID still reads 0x5F31 on the base
+layout. The records are `runs/spare-cells.rst`, `runs/metal-eco.rst`,
+`runs/shift-recovery.rst`, `runs/signoff-7.rst` and `runs/release-1.3.rst`.
+
+Release 1.3 was signed off at commit d420f48. Its base layers carry spare
 cells, a metal revision and hooks for a fix in metal and vias alone, and the
 die that ships is the base with the first such fix on it (the ECO die, ID
 0x5F32). `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of d420f48
@@ -39,6 +139,8 @@ layouts. `signoff/pending` is empty. Both final DEFs came out byte for byte
 equal to the builds of commit 185e2c6, on which eco-1 and the base's record run
 were made. The figures below are those of the ECO die from eco-2 unless a row
 names another run, and `runs/release-1.3.rst` holds the record.
+
+Release 1.3's targets, as signed off in eco-2 (ECO die) and signoff-8 (base):
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -75,17 +177,6 @@ the runs read every hand-off view of the ECO die back (86 checks passed, 0
 failed), with the result bus within 0.007 ns of eco-2's windows.
 `.ci/run` passes with an empty HOME on commit 185e2c6 (about 16 minutes); it was not run again on d420f48.
 
-Commits after d420f48 are not part of release 1.3. They add unit testbench
-work and documents only: a reset fix in the control unit testbench, and a
-testbench and record for the table-restart erratum (What is open).
-
-### Release 1.3
-
-Release 1.3 is commit d420f48. It readies the base layers for a fix in metal
-and vias alone and makes the first such fix. The function, the pins and the
-outline of the base are release 1.2's, and ID still reads 0x5F31 on the base
-layout. The records are `runs/spare-cells.rst`, `runs/metal-eco.rst`,
-`runs/shift-recovery.rst`, `runs/signoff-7.rst` and `runs/release-1.3.rst`.
 
 What changed in the base (configuration `signoff/sfm_chip.toml`):
 
@@ -112,11 +203,11 @@ What changed in the base (configuration `signoff/sfm_chip.toml`):
 The metal-only change (configuration `signoff/sfm_chip_eco.toml`, ID 0x5F32)
 adds STATUS bit 12 ENABLE_IGNORED, set by a channel-enable write that is
 ignored (TABLE_VALID at 0) and cleared by writing 1, with IRQ_ENABLE bit 12 as
-its interrupt enable. `eco/changes.txt` makes it from 18 spare cells of
+its interrupt enable. `eco/changes.txt` (now `eco/rev2/changes.txt`) makes it from 18 spare cells of
 islands `spare_6_1` and `spare_read` and six hook ties in 120 pin edits,
 touching 44 nets, and `flow/metal_eco.tcl` routes it on the base's final
 database. The RTL and the five testbenches that read the changed registers are
-patched copies (`eco/*.patch`). The integration notes' section on metal-only
+patched copies (then `eco/*.patch`, now `eco/rev2/`). The integration notes' section on metal-only
 ECOs gives the spare map, the change list's form and the checks.
 
 What it cost, from signoff-8 and eco-2 (timing, cells) and the power script
@@ -241,33 +332,52 @@ changing the function, the pins, the outline or the locked testbenches.
 Nothing is open in `signoff/pending`. These weaknesses remain, each with its
 figure:
 
-- A table load restarted in the two core cycles (17.4 ns) around the
-  acknowledge of the running load's last word leaves TABLE_VALID, TABLE_BUSY
-  and TABLE_DONE all set for the new load, and a channel-enable write is then
-  taken where the interface says it is ignored; ENABLE_IGNORED does not flag
-  it. This is an erratum of both metal revisions, seen in simulation by the
-  unit testbench `tb/unit/run.sh restart`, which fails on the current RTL (2
-  of 7 restart offsets, 18 of 51 sweep steps) and stays in as a listed miss.
-  A restart at a random time during a load hits the window about 6e-5 of the
-  time. The interface gives the host's workaround, and the record "Table load
-  restarted at its last word" gives a one-line fix for a later base or metal
-  revision, with which the testbench passes on a scratch copy of the RTL.
-- The shift-mode worst slack is +0.436 ns on the base and +0.426 ns on the ECO
-  die, at the output of an island reset buffer that has no load, which ends
-  the `rst_n` bound. In release 1.2 the `rst_n` recovery fell from +0.628 to
-  +0.502 ns because the func repair stage put a buf_4 on the reset tree
-  (`runs/shift-recovery.rst`); that was left as it is.
-- The SPI read crossing reaches +0.828 ns on the base and +0.825 ns on the ECO
-  die at the slow corner, over the aim of 0.5 ns.
-- `eco/changes.txt` names instances and nets of this exact base build. The
-  layout is the same at a fixed thread count (both final DEFs of the release
-  build equal those of commit 185e2c6), but any change to the base's RTL or
-  flow needs a new change list.
+- Release 1.4 is not released. Its clean-checkout `make signoff
+  SIGNOFF_FLAGS=--release`, which rebuilds the base and both revisions and
+  signs off the base and revision 3, has not been run, nor has the hand-off of
+  revision 3 from such a run. Until then release 1.3's revision 2 is the
+  signed-off die.
+- The table-restart erratum is fixed in metal revision 3. Revisions 1 and 2
+  keep it: a TABLE_LOAD that reaches the core in the two core cycles (17.4 ns)
+  around the acknowledge of the running load's last word leaves TABLE_VALID
+  and TABLE_DONE set for the new load, so channel-enable writes are taken and
+  not flagged and the TABLE_DONE interrupt comes about 285 us early. A restart
+  at a random time during a load hits the window about 6e-5 of the time. The
+  unit testbench `make restart-bench` passes on revision 3 in CI, and
+  `make restart-bench-rev1` and `make restart-bench-rev2` fail (10 of 70
+  restarts, 18 of 51 sweep steps) and stay as the erratum's listed miss. The
+  interface's host workaround stays for revisions 1 and 2.
+- On every revision, a restart written in cycle A leaves TABLE_BUSY at 0 for
+  the one core cycle A+1 (`sample_port` clears it on the final acknowledge
+  before the new `table_start` sets it again). No STATUS read can see it, and
+  with `smp_clk` at an eighth of `core_clk` no sample is offered in it; the
+  unit testbench counts it, and `+strict_busy` fails on it.
+- The shift-mode worst slack is +0.436 ns on the base, +0.426 ns on revision
+  2 and +0.423 ns on revision 3, at the output of an island reset buffer that
+  has no load, which ends the `rst_n` bound. In release 1.2 the `rst_n`
+  recovery fell from +0.628 to +0.502 ns because the func repair stage put a
+  buf_4 on the reset tree (`runs/shift-recovery.rst`); that was left as it is.
+- The SPI read crossing reaches +0.828 ns on the base, +0.825 ns on revision 2
+  and +0.826 ns on revision 3 at the slow corner, over the aim of 0.5 ns.
+- Revision 3 alters 9 masks (Metal1 to Metal5, Via1 to Via4). `net7319` must
+  lose two pins and has wire on all five metals, and the ECO stage draws every
+  touched net again whole; fewer masks would need a step that keeps a net's
+  trunk and edits only its stubs, which the flow does not have.
+- The change lists in `eco/rev2` and `eco/rev3` name instances and nets of the
+  exact base build and of revision 2's. The layout is the same at a fixed
+  thread count (revision 2's final DEF equals release 1.3's byte for byte),
+  but any change to the base's RTL or flow needs new change lists.
+- rev3-1 was not a release run, so it printed the chip testbench's own
+  coverage to one decimal (99.2% of lines, 97.9% of branches, against revision
+  2's 99.178% and 97.878%); the release run gives the three-decimal figures.
+- Revision 3's chip testbench copy runs its twelve runs in 40.3 s together
+  (rev3-1), over the 40 s aim, because the four chained table loads add 5 s
+  to the bringup run.
 - The control mutant draw catches 17 of 20 with the chip testbench alone and
   19 of 20 with all testbenches. The survivor of the full count (the `u_harm`
   collar's `wen_q` inverted) cannot be seen at any pin, as the specification's
   test plan reasons from the macro model and the collar.
-- The rtl check rests 343 of 27,487 (base) and 341 of 27,493 (ECO die) compare points (the multipliers'
+- The rtl check rests 343 of 27,487 (base), 341 of 27,493 (revision 2) and 339 of 27,493 (revision 3, rev3-1) compare points (the multipliers'
   partial-product registers) on 20,000 random cycles.
 - Power and the quarter-load ratio rest on the SRAMs' typical-only access
   energy and are estimates. The sign-off command's cell power is higher than
@@ -305,20 +415,24 @@ the idle breakdown record.
 
 ## Building and testing
 
-The test command of every landing is `make ci` (run by `.ci/run`, about 16
-minutes). It runs the sign-off command's lock, design, testbench and mutant
-checks, the BIST fault and clock-enable edge benches in the simulator, synthesis, floorplan and
-placement, the floorplan and scan check, the flow log check, equivalence of
-the placed netlist with the RTL, and the early constraint check on the placed
-design.
+The test command of every landing is `make ci` (run by `.ci/run`, about 15
+minutes; it passed with an empty HOME on a fresh clone of commit 3e7b8ac in
+14 min 52 s). It runs the sign-off command's lock, design, testbench and
+mutant checks, the BIST fault and clock-enable edge benches and the unit
+restart testbench on revision 3's RTL in the simulator, synthesis, floorplan
+and placement, the floorplan and scan check, the flow log check, equivalence
+of the placed netlist with the RTL, and the early constraint check on the
+placed design.
 
 `make signoff` rebuilds the die from a clean checkout to the sealed and filled
-GDS, with the metal-only change on it, and runs the sign-off command on both
-configurations and then the project's own scripts on both layouts (floorplan
-check, clock tree, scan shift, scan capture, four-state reset and power).
-`make eco-handoff` then writes the hand-off views of the ECO die, which ships,
-into `build/handoff_eco/` with a manifest, and `make eco-handoff-check` reads
-them back (`make handoff` and `make handoff-check` do the same for the base).
+GDS, then metal revisions 2 and 3 on it, runs the sign-off command on the base
+and on revision 3, one after the other, and the project's own scripts on both
+layouts beside them (floorplan check, clock tree, scan shift, scan capture,
+four-state reset and power). `make signoff-rev2` signs off revision 2 alone.
+`make rev3-handoff` then writes the hand-off views of revision 3, which ships,
+into `build/handoff_rev3/` with a manifest, and `make rev3-handoff-check`
+reads them back (`make handoff` and `make handoff-check` do the same for the
+base).
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
