@@ -42,8 +42,8 @@ holds the record.
 hand-off view of revision 3 back (86 checks passed, 0 failed), with the result
 bus within 0.007 ns of rev3-1's windows. The read-back windows equal those of
 release 1.3's hand-off of revision 2 (slow corner: outputs change -0.057 to
-+1.396 ns after `res_clk` falls), which the integration notes' table gives. `doc/power.rst` and its drop map still show revision 2's layout
-(eco-2); revision 3's power ratios and drop are in the table below.
++1.396 ns after `res_clk` falls), which the integration notes' table gives. `doc/power.rst` and its drop map show revision 3 (`make ship-power-doc`,
+drop from rev3-1).
 
 | Target (specification; release 1.4 bar) | Measured on revision 3 [revision 2] | Run |
 |---|---|---|
