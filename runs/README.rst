@@ -39,6 +39,8 @@ revision 3 on spare_5_1, trial          6_final        +0.544    0        +0.100
 revision 3 on spare_6_1, spare_read     6_final        +0.551    0        +0.100           0           0     964,439      metal-revision-3
 same, partial sign-off rev3-p1          GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-3
 same, whole sign-off rev3-1             GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-3
+clean checkout of f1da0a5, signoff-9    GDS            +0.617    0        +0.099           0           0     964,439      release-1.4
+revision 3 of f1da0a5, rev3-2           GDS            +0.618    0        +0.099           0           0     964,439      release-1.4
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
@@ -88,9 +90,13 @@ the kernel for want of memory after 12 checks had passed, so its row carries the
 check alone; eco-1 is the whole run of the metal-only change, whose cells and area are the
 base's (record "Sign-off of the release 1.3 base and its metal-only change").
 
-The three revision 3 rows edit revision 2's final database (the layout of eco-2, rebuilt byte
+The four revision 3 rows of the record "Metal revision 3: the table-restart fix on spare cells" edit revision 2's final database (the layout of eco-2, rebuilt byte
 for byte). The two layout rows carry the ECO stage's own figures on its extraction with
 sign-off's corner factors, and their DRC counts the router's markers that the base does not
 have. rev3-p1 ran sign-off's layout, logic and timing checks without the testbench, and rev3-1
 every check with revision 3's testbench copies; their WNS and hold are sign-off's (func, slow
 setup and fast hold).
+
+signoff-9 and rev3-2 are the release 1.4 runs: one ``make signoff SIGNOFF_FLAGS=--release`` on a
+fresh clone of f1da0a5, which rebuilt the base, revision 2 and revision 3 byte for byte as the
+earlier rows' DEFs and signed off the base and revision 3; their WNS and hold are sign-off's.

@@ -275,7 +275,7 @@ the result bus lay within 0.007 ns of rev3-1's windows.
 Not run
 -------
 
-The clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of release 1.4, which rebuilds the
-base and both revisions and signs off the base and revision 3, was not run, and neither was
-``--record`` on the base after it. ``make signoff-rev2`` was not run again; release 1.3's eco-2
+The clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of release 1.4 and the record runs
+after it are not part of this record; they are in "Release 1.4 sign-off from a clean checkout"
+(signoff-9 and rev3-2, SIGNOFF PASS on both). ``make signoff-rev2`` was not run again; release 1.3's eco-2
 stands for revision 2, whose final DEF is unchanged.
