@@ -145,7 +145,12 @@ view of revision 3, the die that ships, back::
           change -0.057 to +1.396 ns after its falling edge
     handoff read-back: every view read back
 
-with 86 checks passed and 0 failed. The windows equal those of rev3-1's hand-off and of release
+with 86 checks passed and 0 failed. ``make rev3-masks`` on the same build then compared revision 3's GDS with
+revision 2's layer by layer::
+
+    9 masks differ: Metal1 Metal2 Via1 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+with Activ, GatPoly, Cont, NWell, pSD and TopVia1 to TopMetal2 unchanged, as on rev3-1's build. The windows equal those of rev3-1's hand-off and of release
 1.3's hand-off of revision 2, which the integration notes give.
 
 What was not run

@@ -25,52 +25,59 @@ in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 
 ## Status
 
-Release 1.3 (commit d420f48) is the last signed-off release, and its die,
-metal revision 2 (ID 0x5F32), is the one signed off for shipping. Release 1.4
-fixes the table-restart erratum in metal and vias alone as metal revision 3
-(ID 0x5F33) and is **not released yet**: its clean-checkout release run has
-not been made (What is open). At commit caa51c7 revision 3 is built on
-revision 2's routed database, which rebuilt byte for byte as in release 1.3,
-and the sign-off run rev3-1 (`make signoff-rev3 SIGNOFF_FLAGS=--record` on
-that build) printed **SIGNOFF PASS (30 checks passed, nothing open)** with the locked limits and the locked
-testbenches, frozen check included. The project's scripts passed on revision
-3's layout. The figures below are revision 3's from rev3-1 unless a row names
-another run, with revision 2's from eco-2 in brackets. `runs/metal-revision-3.rst`
-holds the record.
+Release 1.4 is commit f1da0a5, the last signed-off release. Its die, metal
+revision 3 (ID 0x5F33), fixes the table-restart erratum in metal and vias
+alone on revision 2's routed database, with the base layers of release 1.3
+kept, and is the one signed off for shipping. One `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of f1da0a5 rebuilt the base,
+revision 2 and revision 3 (all three final DEFs byte for byte as before,
+revision 2's as in release 1.3) and printed **SIGNOFF PASS** for the base
+(signoff-9, 30 checks passed) and for revision 3 (rev3-2, 31 checks passed,
+frozen included), with the locked limits and the locked testbenches and
+nothing open. The project's scripts passed on both layouts in the same run.
+`--record` runs on both configurations then left `runs/signoff.csv`
+unchanged. The figures below are revision 3's from rev3-2 unless a row names
+another run, with revision 2's from release 1.3's eco-2 in brackets.
+`runs/release-1.4.rst` holds the release record and
+`runs/metal-revision-3.rst` the record of the change.
 
-`make rev3-handoff` and `make rev3-handoff-check` on rev3-1's build read every
-hand-off view of revision 3 back (86 checks passed, 0 failed), with the result
-bus within 0.007 ns of rev3-1's windows. The read-back windows equal those of
-release 1.3's hand-off of revision 2 (slow corner: outputs change -0.057 to
-+1.396 ns after `res_clk` falls), which the integration notes' table gives. `doc/power.rst` and its drop map show revision 3 (`make ship-power-doc`,
-drop from rev3-1).
+`make rev3-handoff` and `make rev3-handoff-check` on the release build read
+every hand-off view of revision 3 back (86 checks passed, 0 failed), with the
+result bus within 0.007 ns of sign-off's windows. The read-back windows equal
+those of release 1.3's hand-off of revision 2 (slow corner: outputs change
+-0.057 to +1.396 ns after `res_clk` falls), which the integration notes'
+table gives. `doc/power.rst` and its drop map show revision 3 (`make
+ship-power-doc`, drop from rev3-1, equal to rev3-2's).
 
 | Target (specification; release 1.4 bar) | Measured on revision 3 [revision 2] | Run |
 |---|---|---|
-| 115 MHz (8.695 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV (release 1.4: func setup at least +0.58 ns, every `request_addr` to `spi_read_data` endpoint at least +0.80 ns) | func setup WNS +0.618 ns [+0.617], TNS 0; worst `request_addr` to `spi_read_data` endpoint +0.826 ns [+0.825] | rev3-1 |
-| Hold at slow and fast, uncertainty 0.05 ns (release 1.4: at least +0.09 ns fast) | func hold WNS +0.099 ns at the fast corner [+0.099] | rev3-1 |
-| Scan shift at 25 MHz (release 1.4: shift setup at least +0.40 ns) | +0.423 ns [+0.426], at an island reset buffer's unloaded output | rev3-1 |
-| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner | rev3-1 |
-| Utilization 52% at RTL freeze, core 1.3 times taller than wide (release 1.4: die 5,883,918 um2, core as at freeze) | core 1456.80 x 1893.78 um, die 2217 x 2654 um (5,883,918 um2) | rev3-1, floorplan check |
-| Static IR drop at most 2% per rail at 1.25 times full load (release 1.4: no more than 0.1 mV above revision 2's) | 3.01 mV (0.25%) on VDD and 2.70 mV on VSS at full load [3.00, 2.70], fed at the twelve core supply pads | rev3-1 ir check |
-| Idle standard-cell power at most 15% of full load (release 1.4: at most 9.0%) | 7.8% (2.829 of 36.156 mW) [7.8%, 2.828 of 36.155 mW] | power script on revision 3's layout |
-| Quarter-load core power at most 40% of full load (release 1.4: at most 36.0%) | 35.3% [35.3%], an estimate (typical-only SRAM energy) | power script on revision 3's layout |
-| Full-load cell power, no specification target (release 1.4: at most 36.6 mW) | 36.156 mW [36.155] | power script on revision 3's layout |
-| At most 96 core cycles from sample capture to result (release 1.4: no worse than 82) | 82 worst over all testbench runs [82], 67 at full load | rev3-1 bench check |
-| One update every 8 cycles (14.375 M updates/s) | 8.00 cycles per update at full load [8.00] | rev3-1 bench check and goals |
-| Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes | rev3-1 |
-| Metal-only change with the base layers of release 1.3 kept (release 1.4: no cell added, removed, resized or moved; rerouted nets bounded by both change lists) | frozen check against the base's final database: 0 cells added, removed, resized or moved, 48 nets rerouted (goal at most 61); Cont and TopVia1 to TopMetal2, pins, pin order and outline kept | rev3-1 |
-| Masks stated | 9 masks differ from revision 2: Metal1 to Metal5 and Via1 to Via4. Activ, GatPoly, Cont and the layers above Metal5 equal the base's | `make rev3-masks` |
+| 115 MHz (8.695 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV (release 1.4: func setup at least +0.58 ns, every `request_addr` to `spi_read_data` endpoint at least +0.80 ns) | func setup WNS +0.618 ns [+0.617], TNS 0; worst `request_addr` to `spi_read_data` endpoint +0.826 ns [+0.825] | rev3-2 |
+| Hold at slow and fast, uncertainty 0.05 ns (release 1.4: at least +0.09 ns fast) | func hold WNS +0.099 ns at the fast corner [+0.099] | rev3-2 |
+| Scan shift at 25 MHz (release 1.4: shift setup at least +0.40 ns) | +0.423 ns [+0.426], at an island reset buffer's unloaded output | rev3-2 |
+| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner | rev3-2 |
+| Utilization 52% at RTL freeze, core 1.3 times taller than wide (release 1.4: die 5,883,918 um2, core as at freeze) | core 1456.80 x 1893.78 um, die 2217 x 2654 um (5,883,918 um2) | rev3-2, floorplan check |
+| Static IR drop at most 2% per rail at 1.25 times full load (release 1.4: no more than 0.1 mV above revision 2's) | 3.01 mV (0.25%) on VDD and 2.70 mV on VSS at full load [3.00, 2.70], fed at the twelve core supply pads | rev3-2 ir check |
+| Idle standard-cell power at most 15% of full load (release 1.4: at most 9.0%) | 7.8% (2.829 of 36.156 mW) [7.8%, 2.828 of 36.155 mW] | power script on revision 3's layout in the release run |
+| Quarter-load core power at most 40% of full load (release 1.4: at most 36.0%) | 35.3% [35.3%], an estimate (typical-only SRAM energy) | power script on revision 3's layout in the release run |
+| Full-load cell power, no specification target (release 1.4: at most 36.6 mW) | 36.156 mW [36.155] | power script on revision 3's layout in the release run |
+| At most 96 core cycles from sample capture to result (release 1.4: no worse than 82) | 82 worst over all testbench runs [82], 67 at full load | rev3-2 bench check |
+| One update every 8 cycles (14.375 M updates/s) | 8.00 cycles per update at full load [8.00] | rev3-2 bench check and goals |
+| Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes | rev3-2 |
+| Metal-only change with the base layers of release 1.3 kept (release 1.4: no cell added, removed, resized or moved; rerouted nets bounded by both change lists) | frozen check against the base's final database: 0 cells added, removed, resized or moved, 48 nets rerouted (goal at most 61); Cont and TopVia1 to TopMetal2, pins, pin order and outline kept | rev3-2 |
+| Masks stated | 9 masks differ from revision 2: Metal1 to Metal5 and Via1 to Via4. Activ, GatPoly, Cont and the layers above Metal5 equal the base's | `make rev3-masks` on the release build |
 | Fuse keep-out in the north-east corner, one sixth of each side | 242.8 x 315.6 um, blocked for placement and Metal1 to Metal5 | floorplan check on revision 3 |
-| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included, 0 violations; LVS 27 of 27 (152,017 instances, 53,336 nets) | rev3-1 |
-| Coverage of 90% of lines and branches, mutants 26 of 30 and control 14 of 20 (release 1.4: no lower than revision 2's 99.178%, 97.878%, 27 of 30, 17 of 20) | chip testbench alone 99.2% of lines and 97.9% of branches, which this run prints to one decimal [99.178%, 97.878%]; 99.383% and 98.143% with all testbenches. Mutants 27 of 30 and control 17 of 20 by the chip testbench alone (19 of 20 with all) [27 of 30, 17 of 20] | rev3-1 |
-| 16 scan chains, four-state reset | shift through all 16 chains and capture pass on revision 3, four-state reset passes on its patched RTL, its synthesis and its final netlist | project scripts on revision 3 |
+| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included, 0 violations; LVS 27 of 27 (152,017 instances, 53,336 nets) | rev3-2 |
+| Coverage of 90% of lines and branches, mutants 26 of 30 and control 14 of 20 (release 1.4: no lower than revision 2's 99.178%, 97.878%, 27 of 30, 17 of 20) | chip testbench alone 99.178% of lines (965 of 973) and 97.878% of branches (369 of 377) [99.178%, 97.878%]; 99.383% and 98.143% with all testbenches (rev3-1). Mutants 27 of 30 and control 17 of 20 by the chip testbench alone (19 of 20 with all, rev3-1) [27 of 30, 17 of 20] | rev3-2 |
+| 16 scan chains, four-state reset | shift through all 16 chains and capture pass on revision 3, four-state reset passes on its patched RTL, its synthesis and its final netlist | project scripts on revision 3 in the release run |
 | Cells, planned about 31,000 | 37,786 at synthesis of revision 3's RTL, 52,733 in the final layout with 1,078 spares | synthesis, final stage |
 
-### Release 1.4 (not released)
+### Release 1.4
 
-Release 1.4 makes metal revision 3 on revision 2's routed database, with the
-base layers of release 1.3 kept. The records are `runs/metal-revision-3.rst`
+Release 1.4 is commit f1da0a5. It makes metal revision 3 on revision 2's
+routed database, with the base layers of release 1.3 kept, and signs it off
+for shipping: signoff-9 (base) and rev3-2 (revision 3) from one clean
+`make signoff SIGNOFF_FLAGS=--release`, both SIGNOFF PASS
+(`runs/release-1.4.rst`). The other records are `runs/metal-revision-3.rst`
 and `runs/table-restart.rst`.
 
 - The fix: a table load's completion counts only when neither `table_busy`
@@ -98,10 +105,10 @@ and `runs/table-restart.rst`.
   bringup run chains restarts in A-2, A-1, A and A+1. The unit restart
   testbench runs in CI on revision 3.
 
-What it cost against revision 2, from eco-2 and rev3-1 (timing, checks) and
+What it cost against revision 2, from eco-2 and rev3-2 (timing, checks) and
 the power script on each layout (power):
 
-| Figure | Revision 2 (eco-2) | Revision 3 (rev3-1) |
+| Figure | Revision 2 (eco-2) | Revision 3 (rev3-2) |
 |---|---|---|
 | func setup WNS, slow | +0.617 ns | +0.618 ns |
 | func hold WNS, fast | +0.099 ns | +0.099 ns |
@@ -111,9 +118,10 @@ the power script on each layout (power):
 | Nets rerouted against the base | 41 | 48 |
 | Idle / full-load cells | 7.8% (2.828 of 36.155 mW) | 7.8% (2.829 of 36.156 mW) |
 | Quarter / full-load core | 35.3% | 35.3% |
+| Chip testbench's twelve runs at RTL, wall time (sign-off's figure) | 23.9 s | 42.2 s |
 | Sign-off power check, whole die | 73.44 mW | 73.44 mW |
 | Static drop at full load, VDD and VSS | 3.00, 2.70 mV | 3.01, 2.70 mV |
-| Coverage, lines and branches (chip testbench) | 99.178%, 97.878% | 99.2%, 97.9% (one decimal) |
+| Coverage, lines and branches (chip testbench) | 99.178%, 97.878% | 99.178%, 97.878% |
 | Mutants, all and control draw (chip testbench) | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
 
 ### Release 1.3
@@ -332,11 +340,6 @@ changing the function, the pins, the outline or the locked testbenches.
 Nothing is open in `signoff/pending`. These weaknesses remain, each with its
 figure:
 
-- Release 1.4 is not released. Its clean-checkout `make signoff
-  SIGNOFF_FLAGS=--release`, which rebuilds the base and both revisions and
-  signs off the base and revision 3, has not been run, nor has the hand-off of
-  revision 3 from such a run. Until then release 1.3's revision 2 is the
-  signed-off die.
 - The table-restart erratum is fixed in metal revision 3. Revisions 1 and 2
   keep it: a TABLE_LOAD that reaches the core in the two core cycles (17.4 ns)
   around the acknowledge of the running load's last word leaves TABLE_VALID
@@ -367,17 +370,16 @@ figure:
   exact base build and of revision 2's. The layout is the same at a fixed
   thread count (revision 2's final DEF equals release 1.3's byte for byte),
   but any change to the base's RTL or flow needs new change lists.
-- rev3-1 was not a release run, so it printed the chip testbench's own
-  coverage to one decimal (99.2% of lines, 97.9% of branches, against revision
-  2's 99.178% and 97.878%); the release run gives the three-decimal figures.
-- Revision 3's chip testbench copy runs its twelve runs in 40.3 s together
-  (rev3-1), over the 40 s aim, because the four chained table loads add 5 s
-  to the bringup run.
+- Revision 3's chip testbench copy runs its twelve runs in 42.2 s together
+  at RTL by sign-off's figure in rev3-2 (39.9 s in rev3-1's report, 23.9 s
+  for revision 2 in eco-2), over the 40 s aim, because the four chained
+  table loads add about 5 s to the bringup run. The bench check notes that
+  over 40 s slows the gatesim and mutants checks; both passed.
 - The control mutant draw catches 17 of 20 with the chip testbench alone and
   19 of 20 with all testbenches. The survivor of the full count (the `u_harm`
   collar's `wen_q` inverted) cannot be seen at any pin, as the specification's
   test plan reasons from the macro model and the collar.
-- The rtl check rests 343 of 27,487 (base), 341 of 27,493 (revision 2) and 339 of 27,493 (revision 3, rev3-1) compare points (the multipliers'
+- The rtl check rests 343 of 27,487 (base), 341 of 27,493 (revision 2) and 339 of 27,493 (revision 3, rev3-1 and rev3-2) compare points (the multipliers'
   partial-product registers) on 20,000 random cycles.
 - Power and the quarter-load ratio rest on the SRAMs' typical-only access
   energy and are estimates. The sign-off command's cell power is higher than
