@@ -8,7 +8,9 @@ final database and that of revision 3 on revision 2's, with their GDS, and then 
 sign-off of each configuration with the release bars, the base's (signoff-9) first and revision
 3's (rev3-2) after it. The project's scripts ran on both layouts beside them.
 
-The first call of the target on the empty build folder, at 20:32 UTC, passed ``--release
+A first call at 20:28 UTC on 24 December 2026, with ``--release`` alone, was stopped after four
+minutes, in the layout stages, and the build folder emptied again so that ``--record`` could be
+added. The next call of the target on the empty build folder, at 20:32 UTC, passed ``--release
 --record``. It built every stage from nothing (38 minutes, three GDS side by side) and then
 stopped at both sign-off commands before any check ran, since the sign-off command refuses to
 write the record in a release run ("CI and releases compare figures with the record; write it
@@ -26,8 +28,9 @@ The builds equal those on which the records were made::
 The base's DEF equals release 1.3's release build (commit d420f48), revision 2's equals release
 1.3's eco-2 layout byte for byte, and revision 3's equals the build of commit caa51c7 on which
 rev3-1 ran. The synthesized netlists of the base and of revision 3 equal those of that build
-too. The GDS files differ from earlier builds only in bytes, not in the layout that sign-off
-reads: their DRC and LVS were run again in both runs below.
+too. The GDS files were not compared with earlier builds (their files differ byte for byte); DRC and
+LVS ran on them again in both runs below, and the mask comparison below compares the two
+revisions' GDS of this build.
 
 signoff-9, base layers
 ----------------------
