@@ -1,7 +1,8 @@
 #!/bin/bash
 # Pin activity and SRAM clock edges of a netlist in chip testbench runs:
 # tools/power_activity.sh NETLIST WORK_DIR RUN...
-# CHIP_BENCH names another chip testbench, such as a patched copy.
+# CHIP_BENCH names another chip testbench, such as a patched copy. CORE_PERIOD_NS is the grade's
+# core_clk period, which the testbench also takes as +period_ns.
 set -euo pipefail
 
 netlist=$1
@@ -9,6 +10,9 @@ work=$2
 shift 2
 simulator=${SIM_EXE:-poppy}
 bench=${CHIP_BENCH:-tb/sfm_chip_tb.sv}
+period=${CORE_PERIOD_NS:?activity: CORE_PERIOD_NS is not set}
+period_ps=$(awk -v period="$period" 'BEGIN { if (period + 0 <= 0) exit 1; printf "%d", period * 1000 + 0.5 }') \
+    || { echo "activity: core period '$period' is not a positive number of ns"; exit 1; }
 mkdir -p "$work"
 for input in "$netlist" "$bench"; do
     [ -f "$input" ] || { echo "activity: $input is missing"; exit 1; }
@@ -27,7 +31,7 @@ for run in "$@"; do
     # The RTL run gives the run's sustained window, which the netlist run repeats cycle for cycle.
     rtl_log=$work/${run}_rtl.log
     "$simulator" sim -f tb/kit_models.f -f "$work/rtl.f" "$bench" --top sfm_chip_tb -nospecify \
-        --threads 4 "+test=$run" > "$rtl_log" 2>&1 || true
+        --threads 4 "+test=$run" "+period_ns=$period" > "$rtl_log" 2>&1 || true
     if ! grep -q "^BENCH PASS" "$rtl_log"; then
         echo "activity: the RTL run $run failed, log in $rtl_log"
         exit 1
@@ -50,12 +54,12 @@ for run in "$@"; do
     "$simulator" sim -f tb/kit_models.f "$netlist" "$bench" tb/sram_access_counter.sv \
         --top sfm_chip_tb --top sram_access_counter -sdf "typ:sfm_chip_tb.dut=$work/registers.sdf" \
         -initreg random:1 --threads 4 \
-        "+test=$run" "+count_from_ns=$start_ns" "+count_to_ns=$end_ns" \
+        "+test=$run" "+period_ns=$period" "+count_from_ns=$start_ns" "+count_to_ns=$end_ns" \
         --activity "$work/${run}_nets.saif" --activity-scope sfm_chip_tb.dut \
         --activity-from "${start_ns}000" -timeout "${end_ns}000" > "$log" 2>&1 || true
     duration=$(grep -o '(DURATION [0-9]*)' "$work/${run}_nets.saif" 2>/dev/null | tr -dc '0-9' || true)
     # It ends with the last event before the time-out, so it may fall short by under a core cycle.
-    if [ -z "$duration" ] || [ $(( (end_ns - start_ns) * 1000 - duration )) -gt 8695 ]; then
+    if [ -z "$duration" ] || [ $(( (end_ns - start_ns) * 1000 - duration )) -gt "$period_ps" ]; then
         grep -v warning "$log" | tail -10
         echo "activity: the netlist run $run did not cover $start_ns to $end_ns ns, log in $log"
         exit 1
@@ -63,6 +67,6 @@ for run in "$@"; do
     python3 scripts/saif_pins.py "$netlist" "$work/${run}_nets.saif" "$work/$run.saif"
     grep "^SRAM " "$log" > "$work/${run}_sram_edges.txt" || true
     grep "^ERROR" "$log" > "$work/${run}_bench_errors.txt" || true
-    echo "activity: $run from $start_ns to $end_ns ns in $((SECONDS - begin)) s," \
+    echo "activity: $run at $period ns from $start_ns to $end_ns ns in $((SECONDS - begin)) s," \
         "$(wc -l < "$work/${run}_bench_errors.txt") testbench errors in the window"
 done

@@ -28,7 +28,7 @@ SCAN_CAPTURE = SIM_EXE=$(SIM_EXE) tools/scan_capture.sh
 BIST_FAULT = SIM_EXE=$(SIM_EXE) tools/bist_fault.sh
 EDGE_BENCH = SIM_EXE=$(SIM_EXE) tools/edge_bench.sh
 RESET_X = SIM_EXE=$(SIM_EXE) tools/reset_x.sh
-POWER_ACTIVITY = SIM_EXE=$(SIM_EXE) tools/power_activity.sh
+POWER_ACTIVITY = SIM_EXE=$(SIM_EXE) CORE_PERIOD_NS=$(CORE_PERIOD_NS) tools/power_activity.sh
 
 # power analysis of a laid-out stage
 POWER_ANALYSIS = $(OPENROAD_EXE) -threads 4 -no_init -exit
