@@ -14,6 +14,16 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export DESIGN_JSON NUM_MULT BUILD_DIR SDC_FILE
+
+# speed grades
+# The layout is built at the 115 MHz grade, and the same masks are signed off at 120 MHz as well.
+# CORE_PERIOD_NS is the core_clk period in ns of the power runs and of the hand-off read-back. It
+# never reaches a layout stage, whose constraints keep the default.
+CORE_PERIOD_DEFAULT := 8.695
+GRADE_120_PERIOD := 8.333
+CORE_PERIOD_NS ?= $(CORE_PERIOD_DEFAULT)
+unexport CORE_PERIOD_NS
+grade_suffix = $(if $(filter $(CORE_PERIOD_DEFAULT),$(CORE_PERIOD_NS)),,_$(CORE_PERIOD_NS))
 export SYNTH_DIR := $(BUILD_DIR)
 export THREADS := $(SYNTH_THREADS)
 
@@ -104,13 +114,14 @@ clock-tree: $(BUILD_DIR)/4_cts.ok
 	$(PYTHON) scripts/clock_tree.py --sinks $(BUILD_DIR)/reports/4_cts_clock_sinks.txt \
 	    --paths $(BUILD_DIR)/reports/4_cts_setup_clock_paths.txt
 
-# sign-off of the base layout and of the revision that ships, then the project's own scripts on
-# both layouts
-# Every layout is built first, revision 2 as well since revision 3 edits it, and a failed build
-# stops the target. The three GDS stages take a quarter of an hour each and run side by side.
-# The two sign-off runs then go one after the other, since one run takes up to 20 GB, while the
-# scripts run beside them. The target fails if any of them fails. SIGNOFF_FLAGS goes to both
-# runs, for example --release for a release run. Revision 2's own sign-off is signoff-rev2.
+# sign-off of the die that ships, revision 3, at both grades, then the project's own scripts on it
+# Every layout is built first, the base and revision 2 as well since revision 3 edits them, and a
+# failed build stops the target. The three GDS stages take a quarter of an hour each and run side
+# by side. The two sign-off runs then go one after the other, since one run takes up to 20 GB,
+# while the scripts run beside them: floorplan, scan, reset and power at 115 MHz, and power again at
+# 120 MHz. The target fails if any of them fails. SIGNOFF_FLAGS goes to both runs, for example
+# --release for a release run. The base's own sign-off is signoff-base, whose record is the release
+# 1.4 run signoff-9, and revision 2's is signoff-rev2.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) -j3 signoff-build
@@ -119,14 +130,14 @@ signoff:
 .PHONY: signoff-runs signoff-scripts
 signoff-runs:
 	status=0; \
-	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-$(SHIPPING) || status=1; \
+	$(MAKE) signoff-$(SHIPPING)-120 || status=1; \
 	exit $$status
 
 signoff-scripts:
-	$(MAKE) -k scripts-base scripts-$(SHIPPING)
+	$(MAKE) -k scripts-$(SHIPPING) $(SHIPPING)-power-120
 
-signoff-build: gds $(REVISIONS:%=%-build)
+signoff-build: gds $(REVISIONS:%=%-build) grade-120-design
 
 signoff-base: gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
@@ -160,6 +171,25 @@ check-floorplan: $(BUILD_DIR)/3_place.ok
 
 check-log: $(BUILD_DIR)/3_place.ok
 	$(PYTHON) tools/check_flow_log.py $(BUILD_DIR)/logs/floorplan.log $(BUILD_DIR)/logs/place.log
+
+# Every grade's constraints, limits and sign-off settings against its core period, then the same
+# check on a copy of the constraints whose irq bound is left at the default grade, which must fail.
+GRADES = $(CORE_PERIOD_DEFAULT)=signoff/sfm_chip.limits.toml=signoff/sfm_chip.toml,signoff/sfm_chip_eco.toml,signoff/sfm_chip_rev3.toml \
+    $(GRADE_120_PERIOD)=signoff/sfm_chip_120.limits.toml=signoff/sfm_chip_rev3_120.toml
+GRADE_CHECK = $(PYTHON) scripts/check_grades.py --default $(CORE_PERIOD_DEFAULT) --design design.json $(GRADES:%=--grade %)
+STALE_BOUND_DIR = $(BUILD_DIR)/check_grades
+.PHONY: check-grades
+check-grades:
+	$(GRADE_CHECK) --sdc constraints/func.sdc
+	@mkdir -p $(STALE_BOUND_DIR)
+	sed 's/-to \[get_ports irq\] $$core_period$$/-to [get_ports irq] $(CORE_PERIOD_DEFAULT)/' constraints/func.sdc \
+	    > $(STALE_BOUND_DIR)/stale_bound.sdc
+	@if cmp -s constraints/func.sdc $(STALE_BOUND_DIR)/stale_bound.sdc; then \
+	    echo "check-grades: the irq bound of the copy was not changed"; exit 1; fi
+	@if $(GRADE_CHECK) --sdc $(STALE_BOUND_DIR)/stale_bound.sdc > $(STALE_BOUND_DIR)/stale_bound.log 2>&1; then \
+	    echo "check-grades: a bound left at $(CORE_PERIOD_DEFAULT) ns passed the check"; exit 1; fi
+	@grep "^FAIL  $(GRADE_120_PERIOD) ns: bound $(CORE_PERIOD_DEFAULT) ns" $(STALE_BOUND_DIR)/stale_bound.log \
+	    || { echo "check-grades: the stale bound failed for another reason, see $(STALE_BOUND_DIR)/stale_bound.log"; exit 1; }
 
 equiv: $(BUILD_DIR)/3_place.ok
 	$(EQUIV) $(BUILD_DIR) 3_place
@@ -196,7 +226,7 @@ restart-bench-rev1:
 restart-bench-rev2: rev2-sources
 	RTL=build/eco/rev2/src/rtl BUILD_DIR=$(BUILD_DIR)/unit/rev2 tb/unit/run.sh restart
 
-ci: function bist-fault edge-bench restart-bench place check equiv early
+ci: check-grades function bist-fault edge-bench restart-bench place check equiv early
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -213,7 +243,7 @@ VERIFY_DIR ?= $(BUILD_DIR)/verify
 VERIFY_NETLIST = $(BUILD_DIR)/$(VERIFY_STAGE).v
 VERIFY_DEPENDS = $(if $(filter 6_final,$(VERIFY_STAGE)),$(BUILD_DIR)/6_final.ok)
 POWER_RUNS = idle quarter workload
-POWER_FIGURES ?= $(BUILD_DIR)/power_figures.txt
+POWER_FIGURES ?= $(BUILD_DIR)/power_figures$(grade_suffix).txt
 
 .PHONY: scan-shift scan-capture reset-x power
 
@@ -229,14 +259,16 @@ reset-x: $(VERIFY_DEPENDS)
 	@printf '%s\n' $(RTL_FILES) > $(VERIFY_DIR)/reset/rtl.f
 	$(RESET_X) $(VERIFY_DIR)/reset $(VERIFY_DIR)/reset/rtl.f $(BUILD_DIR)/1_synth.v $(VERIFY_NETLIST)
 
+POWER_DIR = $(VERIFY_DIR)/power$(grade_suffix)
 power: $(VERIFY_DEPENDS)
-	$(POWER_ACTIVITY) $(VERIFY_NETLIST) $(VERIFY_DIR)/power $(POWER_RUNS)
+	$(POWER_ACTIVITY) $(VERIFY_NETLIST) $(POWER_DIR) $(POWER_RUNS)
 	POWER_DATABASE=$(BUILD_DIR)/$(VERIFY_STAGE).odb POWER_SPEF=$(BUILD_DIR)/$(VERIFY_STAGE).spef \
-	    POWER_DIR=$(VERIFY_DIR)/power POWER_RUNS="$(POWER_RUNS)" \
+	    POWER_DIR=$(POWER_DIR) POWER_RUNS="$(POWER_RUNS)" CORE_PERIOD_NS=$(CORE_PERIOD_NS) \
 	    POWER_PARASITICS=$(if $(filter 6_final,$(VERIFY_STAGE)),extracted,estimated) \
-	    $(POWER_ANALYSIS) scripts/power.tcl > $(VERIFY_DIR)/power/power.log 2>&1 || { tail -20 $(VERIFY_DIR)/power/power.log; exit 1; }
-	$(PYTHON) scripts/power_figures.py --dir $(VERIFY_DIR)/power --database $(BUILD_DIR)/$(VERIFY_STAGE).odb \
+	    $(POWER_ANALYSIS) scripts/power.tcl > $(POWER_DIR)/power.log 2>&1 || { tail -20 $(POWER_DIR)/power.log; exit 1; }
+	$(PYTHON) scripts/power_figures.py --dir $(POWER_DIR) --database $(BUILD_DIR)/$(VERIFY_STAGE).odb \
 	    --netlist $(VERIFY_NETLIST) --parasitics $(if $(filter 6_final,$(VERIFY_STAGE)),extracted,estimated) \
+	    --period $(CORE_PERIOD_NS) \
 	    --sram-lib-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --out $(POWER_FIGURES) \
 	    $(if $(POWER_DOCUMENT),--document $(POWER_DOCUMENT) --layout "$(POWER_LAYOUT)")
 

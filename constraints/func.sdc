@@ -1,10 +1,28 @@
 # Prescott-SFM functional mode
 
+# speed grade
+# Every clock and bound of this mode follows from one core_clk period in ns: CORE_PERIOD_NS, taken
+# as a Tcl variable or from the environment, else 8.695 for the 115 MHz grade. The 120 MHz grade
+# sets 8.333. The layout is built at the default.
+if {[info exists ::CORE_PERIOD_NS]} {
+    set core_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    set core_period 8.695
+}
+if {![string is double -strict $core_period] || $core_period <= 0.0} {
+    error "func.sdc: core period '$core_period' is not a positive number of ns"
+}
+# one sample period, and the SPI pin budget on top of one core period
+set sample_period [expr {8.0 * $core_period}]
+set spi_select_bound [expr {$core_period + 20.0}]
+
 # core clock
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # sample clock, one eighth of core_clk from the same board reference at an unknown phase
-create_clock -name smp_clk -period 69.56 [get_ports smp_clk]
+create_clock -name smp_clk -period $sample_period [get_ports smp_clk]
 
 # SPI clock, running only during a frame
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
@@ -51,50 +69,50 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # spi_cs_n also enters the core through a two-flop synchronizer. Its bound is the pin's budget
 # plus one core period.
-set_max_delay -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk] 28.695
+set_max_delay -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk] $spi_select_bound
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 
 # sample FIFO crossing
 # The Gray write pointer passes through two-flop synchronizers, and each FIFO entry is read
 # only after the synchronized pointer shows it, so the entry has been stable for two core cycles.
 # One core period bounds the pointer skew and the entry's settling.
-set_max_delay -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk] 8.695
+set_max_delay -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk] $core_period
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
 
 # The core-ready flag and the Gray read pointer go back through two-flop synchronizers.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk] 8.695
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk] $core_period
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 
 # The sample pins reach core_clk and spi_sclk registers only through the scan inputs of the first
 # register in each chain, which are read only in shift mode. They keep a bound of one sample period.
-set_max_delay -ignore_clock_latency -from $sample_inputs -to [get_clocks {core_clk spi_sclk}] 69.56
+set_max_delay -ignore_clock_latency -from $sample_inputs -to [get_clocks {core_clk spi_sclk}] $sample_period
 set_false_path -hold -from $sample_inputs -to [get_clocks {core_clk spi_sclk}]
 
 # SPI crossing
 # The request toggle and the synchronized copy of spi_cs_n pass through two-flop synchronizers,
 # and the address and data stay held until the acknowledge returns.
-set_max_delay -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk] 8.695
+set_max_delay -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk] $core_period
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 
 # The acknowledge toggle goes back through a two-flop synchronizer, and the read data stay held
 # until the next request.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk] 8.695
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk] $core_period
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 
 # scan lock-up latches
 # Only the scan path joins the smp_clk and spi_sclk chains to the result registers, through a
 # lock-up latch, and the result register takes it only in shift mode.
-set_max_delay -ignore_clock_latency -from [get_clocks {smp_clk spi_sclk}] -to [get_clocks res_clk] 8.695
+set_max_delay -ignore_clock_latency -from [get_clocks {smp_clk spi_sclk}] -to [get_clocks res_clk] $core_period
 set_false_path -hold -from [get_clocks {smp_clk spi_sclk}] -to [get_clocks res_clk]
 
 # asynchronous inputs
 # rst_n asserts asynchronously and is released through reset synchronizers, and mod_sync enters
 # through a two-flop synchronizer. Both are bounded to one core period.
 set asynchronous_inputs [get_ports {rst_n mod_sync}]
-set_max_delay -ignore_clock_latency -from $asynchronous_inputs 8.695
+set_max_delay -ignore_clock_latency -from $asynchronous_inputs $core_period
 set_false_path -hold -from $asynchronous_inputs
 
 # asynchronous output
 # irq is a level that the host reads at any time. It is bounded to one core period.
-set_max_delay -ignore_clock_latency -to [get_ports irq] 8.695
+set_max_delay -ignore_clock_latency -to [get_ports irq] $core_period
 set_false_path -hold -to [get_ports irq]

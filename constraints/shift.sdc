@@ -50,7 +50,9 @@ set_false_path -hold -from [get_clocks core_clk] -to $data_pins(spi_sclk)
 
 # asynchronous pins
 # rst_n stays released during shift, and mod_sync and irq pass through synchronizers or to the
-# host unclocked. They keep the functional bound of one core period.
+# host unclocked. They keep 8.695 ns, one core period of the 115 MHz grade, in both grades: this
+# is a scan-test figure, since scan shift runs at 25 MHz whatever the grade, and tying it to the
+# 120 MHz period would take shift setup from +0.42 to about +0.06 ns for no test gain.
 set asynchronous_inputs [get_ports {rst_n mod_sync}]
 set_max_delay -ignore_clock_latency -from $asynchronous_inputs 8.695
 set_false_path -hold -from $asynchronous_inputs

@@ -23,6 +23,7 @@ rev_start_views = $(addprefix $($(1)_START)/,6_final.odb 6_final.slow.spef.core 
     $(ECO_BASE_DIR)/spare_map.txt $($(1)_USED_BEFORE)
 rev_stage_env = ECO_BASE_DIR=$($(1)_START) ECO_SPARE_MAP=$(ECO_BASE_DIR)/spare_map.txt \
     ECO_USED_SPARES=$($(1)_USED_BEFORE) ECO_REVISION=$($(1)_NUMBER)
+rev_grade_env = ECO_BASE_DIR=$($(1)_START) BUILD_DIR=$(call rev_dir,$(1)) CORE_PERIOD_NS=$(GRADE_120_PERIOD)
 
 REV_STAGES = 1_synth.ok 6_final.ok 6_gds.ok 6_export.ok final.ok
 $(foreach rev,$(REVISIONS),$(REV_STAGES:%=build/sfm_chip_$(rev)/%)): private BUILD_DIR = $(patsubst %/,%,$(dir $@))
@@ -39,9 +40,13 @@ $(REVISIONS:%=build/sfm_chip_%/1_synth.ok): build/sfm_chip_%/1_synth.ok: %-sourc
 $(REVISIONS:%=%-layout): %-layout: build/sfm_chip_%/6_final.ok
 build/sfm_chip_rev2/6_final.ok: $(ECO_BASE_DIR)/6_final.ok
 build/sfm_chip_rev3/6_final.ok: build/sfm_chip_rev2/6_final.ok
+# The acceptance report times the change at the 115 MHz grade and then at 120 MHz, on the layout
+# before and on the revision's own.
 $(REVISIONS:%=build/sfm_chip_%/6_final.ok): build/sfm_chip_%/6_final.ok: FORCE
-	$(call stage,$*_layout,$(LAYOUT_SETUP) flow/metal_eco.tcl $($*_CHANGES) $(call rev_start_views,$*),\
-	    $(call rev_stage_env,$*) ECO_CHANGES=$($*_CHANGES) BUILD_DIR=$(call rev_dir,$*) $(LAYOUT) flow/metal_eco.tcl)
+	$(call stage,$*_layout,$(LAYOUT_SETUP) flow/metal_eco.tcl flow/eco_grade.tcl $($*_CHANGES) $(call rev_start_views,$*),\
+	    { $(call rev_stage_env,$*) ECO_CHANGES=$($*_CHANGES) BUILD_DIR=$(call rev_dir,$*) $(LAYOUT) flow/metal_eco.tcl \
+	    && $(call rev_grade_env,$*) ECO_GRADE_SIDE=base $(LAYOUT) flow/eco_grade.tcl \
+	    && $(call rev_grade_env,$*) ECO_GRADE_SIDE=eco $(LAYOUT) flow/eco_grade.tcl; })
 
 # GDS with the metal fill made anew and the base's own Activ and GatPoly fill, and the database
 # that sign-off reads
@@ -99,17 +104,35 @@ $(REVISIONS:%=%-reset-x): %-reset-x: %-synth build/sfm_chip_%/6_final.ok
 	    $(call rev_verify,$*)/reset/rtl.f $(call rev_dir,$*)/1_synth.v $(call rev_dir,$*)/6_final.v
 
 # The metal stage writes the final netlist, database and nominal SPEF into the revision's folder
-# as the base's final stage does, so the power steps read them there.
+# as the base's final stage does, so the power steps read them there. A grade other than the
+# default keeps its runs and figures apart, for example in verify/power_8.333.
+rev_power = $(call rev_verify,$(1))/power$(grade_suffix)
+rev_power_figures = $(call rev_dir,$(1))/power_figures$(grade_suffix).txt
 $(REVISIONS:%=%-power): %-power: %-sources build/sfm_chip_%/6_final.ok
 	DESIGN_JSON=$(call rev_design_json,$*) CHIP_BENCH=$(call rev_sources,$*)/tb/sfm_chip_tb.sv \
-	    $(POWER_ACTIVITY) $(call rev_dir,$*)/6_final.v $(call rev_verify,$*)/power $(POWER_RUNS)
+	    $(POWER_ACTIVITY) $(call rev_dir,$*)/6_final.v $(call rev_power,$*) $(POWER_RUNS)
 	POWER_DATABASE=$(call rev_dir,$*)/6_final.odb POWER_SPEF=$(call rev_dir,$*)/6_final.spef \
-	    POWER_DIR=$(call rev_verify,$*)/power POWER_RUNS="$(POWER_RUNS)" POWER_PARASITICS=extracted \
-	    $(POWER_ANALYSIS) scripts/power.tcl > $(call rev_verify,$*)/power/power.log 2>&1 \
-	    || { tail -20 $(call rev_verify,$*)/power/power.log; exit 1; }
-	$(PYTHON) scripts/power_figures.py --dir $(call rev_verify,$*)/power --database $(call rev_dir,$*)/6_final.odb \
-	    --netlist $(call rev_dir,$*)/6_final.v --parasitics extracted \
-	    --sram-lib-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --out $(call rev_dir,$*)/power_figures.txt
+	    POWER_DIR=$(call rev_power,$*) POWER_RUNS="$(POWER_RUNS)" POWER_PARASITICS=extracted \
+	    CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(POWER_ANALYSIS) scripts/power.tcl > $(call rev_power,$*)/power.log 2>&1 \
+	    || { tail -20 $(call rev_power,$*)/power.log; exit 1; }
+	$(PYTHON) scripts/power_figures.py --dir $(call rev_power,$*) --database $(call rev_dir,$*)/6_final.odb \
+	    --netlist $(call rev_dir,$*)/6_final.v --parasitics extracted --period $(CORE_PERIOD_NS) \
+	    --sram-lib-dir $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib --out $(call rev_power_figures,$*)
+
+# the 120 MHz grade of the revision that ships: its design description, with core_clk and smp_clk
+# at the grade's periods, its sign-off run and its power runs
+GRADE_120_DESIGN = build/eco/$(SHIPPING)/grade_120/design.json
+.PHONY: grade-120-design signoff-$(SHIPPING)-120 $(SHIPPING)-power-120
+grade-120-design: $(SHIPPING)-sources
+	@mkdir -p $(dir $(GRADE_120_DESIGN))
+	$(PYTHON) scripts/design_grade.py --design $(call rev_design_json,$(SHIPPING)) \
+	    --default-period $(CORE_PERIOD_DEFAULT) --period $(GRADE_120_PERIOD) --out $(GRADE_120_DESIGN)
+
+signoff-$(SHIPPING)-120: $(SHIPPING)-build grade-120-design $(ECO_BASE_DIR)/6_export.ok
+	signoff run signoff/sfm_chip_$(SHIPPING)_120.toml $(SIGNOFF_FLAGS)
+
+$(SHIPPING)-power-120:
+	$(MAKE) $(SHIPPING)-power CORE_PERIOD_NS=$(GRADE_120_PERIOD)
 
 # masks that a revision alters: its GDS against the one of the revision before
 rev3_MASKS_AGAINST = build/sfm_chip_rev2

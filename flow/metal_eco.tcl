@@ -499,11 +499,19 @@ set touched_names [lmap net $touched { plain [$net getName] }]
 set endpoints [lsort -unique [concat $base_endpoints [endpoints_through $touched_names]]]
 set endpoint_eco [endpoint_slacks $endpoints]
 
+# endpoints and nets of the report, for the other grade's timing (flow/eco_grade.tcl)
+set channel [open $reports/6_final_acceptance_points.txt w]
+foreach name $endpoints { puts $channel [list endpoint $name] }
+foreach net $touched { puts $channel [list net [plain [$net getName]]] }
+close $channel
+
 # acceptance report
 set channel [open $reports/6_final_acceptance.txt w]
 puts $channel "Metal-only ECO of $base/6_final.odb with $::env(ECO_CHANGES), written by flow/metal_eco.tcl"
 puts $channel "[llength $edits] edits, [llength $touched] nets touched, [llength $released] held nets let go in $rounds routing rounds"
 puts $channel "[llength $new_markers] new router markers, $antennas antenna violations"
+puts $channel ""
+puts $channel "At core_clk [get_property [get_clocks core_clk] period] ns"
 puts $channel ""
 puts $channel "Setup slack from request_addr to spi_read_data (ns)"
 puts $channel [format "%-48s %9s %9s %9s %9s" endpoint slow_base slow_eco fast_base fast_eco]

@@ -33,7 +33,7 @@ if {$parasitics eq "extracted"} {
 } else {
     error "power: parasitics must be extracted or estimated, not $parasitics"
 }
-puts "Power: $database, parasitics $parasitics"
+puts "Power: $database, parasitics $parasitics, core_clk [get_property [get_clocks core_clk] period] ns"
 report_parasitic_annotation
 
 set sram_clocks {}
