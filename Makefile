@@ -24,6 +24,9 @@ GRADE_120_PERIOD := 8.333
 CORE_PERIOD_NS ?= $(CORE_PERIOD_DEFAULT)
 unexport CORE_PERIOD_NS
 grade_suffix = $(if $(filter $(CORE_PERIOD_DEFAULT),$(CORE_PERIOD_NS)),,_$(CORE_PERIOD_NS))
+GRADES_MHZ = 115=$(CORE_PERIOD_DEFAULT) 120=$(GRADE_120_PERIOD)
+grade_mhz = $(or $(patsubst %=$(CORE_PERIOD_NS),%,$(filter %=$(CORE_PERIOD_NS),$(GRADES_MHZ))),\
+    $(error no speed grade has a core period of $(CORE_PERIOD_NS) ns))
 export SYNTH_DIR := $(BUILD_DIR)
 export THREADS := $(SYNTH_THREADS)
 
@@ -308,6 +311,7 @@ HANDOFF_DIR ?= build/handoff
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_VIEWS = sfm_chip.gds sfm_chip.lef sfm_chip.v sfm_chip_supply.v sfm_chip_func_model.sdc \
+    $(foreach grade,$(GRADES_MHZ),sfm_chip_func_$(firstword $(subst =, ,$(grade))).sdc) \
     sfm_chip_scan_chains.txt constraints/common.sdc constraints/func.sdc constraints/shift.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),sfm_chip_$(corner).lib sfm_chip_$(corner).spef)
 
@@ -317,7 +321,7 @@ HANDOFF_VIEWS = sfm_chip.gds sfm_chip.lef sfm_chip.v sfm_chip_supply.v sfm_chip_
 define handoff_views
 	@mkdir -p $(1)/logs
 	rm -rf $(4)
-	$(PYTHON) scripts/handoff.py collect --build $(1) --signoff $(2) --chains $(3) --out $(4)
+	$(PYTHON) scripts/handoff.py collect --build $(1) --signoff $(2) --chains $(3) --out $(4) $(GRADES_MHZ:%=--grade %)
 	BUILD_DIR=$(1) HANDOFF_DIR=$(4) $(LAYOUT) flow/handoff.tcl > $(1)/logs/handoff.log 2>&1 \
 	    || { tail -20 $(1)/logs/handoff.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
@@ -335,8 +339,8 @@ handoff: $(BUILD_DIR)/6_gds.ok $(BUILD_DIR)/6_export.ok
 TIMER ?= sta
 OPENROAD ?= openroad
 handoff-check:
-	$(KLAYOUT_PYTHON) scripts/handoff_readback.py --dir $(HANDOFF_DIR) --work $(BUILD_DIR)/handoff_check \
-	    --signoff $(SIGNOFF_DIR) --timer "taskset -c $(LAYOUT_CPUS) $(TIMER)" --openroad "taskset -c $(LAYOUT_CPUS) $(OPENROAD)"
+	$(KLAYOUT_PYTHON) scripts/handoff_readback.py --dir $(HANDOFF_DIR) --work $(BUILD_DIR)/handoff_check$(grade_suffix) \
+	    --grade $(grade_mhz) --period $(CORE_PERIOD_NS) --signoff $(SIGNOFF_DIR) --timer "taskset -c $(LAYOUT_CPUS) $(TIMER)" --openroad "taskset -c $(LAYOUT_CPUS) $(OPENROAD)"
 
 # pad order table of the integration notes, from the final DEF; PAD_TABLE_RUN names the layout
 pad-table: $(BUILD_DIR)/6_final.ok

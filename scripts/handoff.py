@@ -56,6 +56,21 @@ def collect(arguments):
         shutil.copyfile(source, os.path.join(arguments.out, target))
         print(f"handoff: {target} from {source}")
 
+    # one functional SDC for each speed grade, setting the grade's core period
+    for grade in arguments.grade:
+        name, _, period = grade.partition("=")
+        try:
+            period_ns = float(period)
+        except ValueError:
+            fail(f"grade '{grade}' is not NAME=PERIOD")
+        target = f"sfm_chip_func_{name}.sdc"
+        with open(os.path.join(arguments.out, target), "w") as handle:
+            handle.write(f"# sfm_chip functional mode at the {name} MHz grade, core_clk {period_ns:g} ns,\n"
+                         f"# written by scripts/handoff.py. Read it from the hand-off folder.\n"
+                         f"set ::CORE_PERIOD_NS {period_ns:g}\n"
+                         f"source constraints/func.sdc\n")
+        print(f"handoff: {target} at core_clk {period_ns:g} ns")
+
 
 def git(*command):
     return subprocess.run(["git", *command], check=True, capture_output=True, text=True).stdout
@@ -100,6 +115,7 @@ def main():
     step.add_argument("--signoff", required=True, help="output folder of the sign-off run on that layout")
     step.add_argument("--chains", help="scan chain list (default: scan_chains.txt in the build folder)")
     step.add_argument("--out", required=True, help="hand-off folder, which must not exist yet")
+    step.add_argument("--grade", action="append", default=[], help="speed grade as NAME=PERIOD, for example 120=8.333")
     step = steps.add_parser("manifest", help="write manifest.json")
     step.add_argument("--out", required=True, help="hand-off folder")
     step.add_argument("--expect", nargs="*", default=[], help="files that must be there")

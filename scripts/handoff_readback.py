@@ -15,7 +15,6 @@ import sys
 import klayout.db as db
 
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
-MODES = {"func": "constraints/func.sdc", "shift": "constraints/shift.sdc"}
 CLOCKS = {"func": ["core_clk", "res_clk", "res_clk_pin", "smp_clk", "spi_sclk"],
           "shift": ["core_clk", "res_clk_pin", "smp_clk", "spi_sclk"]}
 PADS = 68
@@ -327,23 +326,36 @@ def main():
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--signoff", required=True, help="output folder of the sign-off run on the same layout")
+    parser.add_argument("--grade", required=True, help="speed grade in MHz, which names its functional SDC")
+    parser.add_argument("--period", required=True, type=float, help="the grade's core_clk period in ns")
     parser.add_argument("--jobs", type=int, default=3)
     arguments = parser.parse_args()
+    period = arguments.period
+    modes = {"func": f"sfm_chip_func_{arguments.grade}.sdc", "shift": "constraints/shift.sdc"}
+    print(f"      grade {arguments.grade} MHz: core_clk {period:g} ns, functional SDC {modes['func']},"
+          f" sign-off run in {arguments.signoff}")
     os.makedirs(arguments.work, exist_ok=True)
     views = arguments.dir
 
     read_manifest(views)
+    try:
+        with open(os.path.join(views, modes["func"])) as handle:
+            grade_period = re.search(r"^set ::CORE_PERIOD_NS (\S+)$", handle.read(), re.M)
+        set_period = float(grade_period.group(1)) if grade_period else None
+    except OSError:
+        set_period = None
+    check(set_period == period, f"{modes['func']} sets core_clk to {set_period} ns, the grade's {period:g} ns")
     pads = read_gds(views)
     board(os.path.join(views, "sfm_chip.v"), os.path.join(arguments.work, "sfm_chip_board.v"))
     arcs = " ".join(f"{kind} {port} {clock} {edge}" for kind, port, clock, edge in ARCS)
 
     jobs = {"physical": (arguments.openroad, "physical", {})}
     for corner in CORNERS:
-        for mode, sdc in MODES.items():
+        for mode, sdc in modes.items():
             jobs[f"{mode}_{corner}"] = (arguments.timer, "design", {"corner": corner, "sdc": sdc})
         jobs[f"netlist_arcs_{corner}"] = (arguments.timer, "design",
                                           {"corner": corner, "sdc": "sfm_chip_func_model.sdc", "arcs": arcs})
-        board_settings = {"corner": corner,
+        board_settings = {"corner": corner, "period": repr(period),
                           "liberty": os.path.abspath(os.path.join(views, f"sfm_chip_{corner}.lib")),
                           "board": os.path.abspath(os.path.join(arguments.work, "sfm_chip_board.v"))}
         jobs[f"model_arcs_{corner}"] = (arguments.timer, "model", dict(board_settings, arcs=arcs))
@@ -360,7 +372,7 @@ def main():
         signals = set()
     cells = None
     for corner in CORNERS:
-        for mode in MODES:
+        for mode in modes:
             try:
                 cells, _ = read_design(texts[f"{mode}_{corner}"], corner, mode)
             except (IndexError, ValueError):

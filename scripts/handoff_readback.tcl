@@ -54,8 +54,9 @@ if {$part eq "model"} {
     read_liberty $::env(READBACK_LIBERTY)
     read_verilog $::env(READBACK_BOARD)
     link_design sfm_chip_board
-    create_clock -name core_clk -period 8.695 [get_ports core_clk]
-    create_clock -name smp_clk -period 69.56 [get_ports smp_clk]
+    set period $::env(READBACK_PERIOD)
+    create_clock -name core_clk -period $period [get_ports core_clk]
+    create_clock -name smp_clk -period [expr {8.0 * $period}] [get_ports smp_clk]
     create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
     set_propagated_clock [all_clocks]
     set_load 10.0 [all_outputs]
