@@ -480,3 +480,69 @@ gate-level run times, which the revision's acceptance report and record give.
        reader and the layout picture read.
      - CI's floorplan check on the base, ``make rev3-check-floorplan`` and the
        layout picture.
+
+Release 1.5
+-----------
+
+The plan for the 120 MHz grade of metal revision 3 was reviewed against the
+requirements, the proposed limits of the grade and the landed constraints,
+sign-off configurations, testbench, hand-off scripts and documents. G1 to G4
+are its findings. The review ran no flow. It found the grade table, the
+margins at 8.333 ns and the unchanged shift mode sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan ran the benches of the 120 MHz configuration at 115 MHz.
+       Sign-off gives every bench run the period of the design description's
+       first clock (8.695 ns), and its power check needs the workload at the
+       SDC's period within 1%, so the period item fails, the drop check has
+       no power to apply and the grade fails.
+     - high
+     - The 120 MHz configuration reads a design description generated at
+       8.333 and 66.664 ns, so every bench, gate-level and power run is at
+       the grade. The drop bar is the specification's 1.6%, and the SRAM
+       access power is measured again from the 120 MHz workload.
+     - The sign-off run of ``signoff/sfm_chip_rev3_120.toml`` with its power
+       and ir checks at 8.333 ns.
+   * - G2
+     - The functional SDC holds eleven period literals, and the design
+       description, the read-back's test board and the power runs fix the
+       clock as well. A func bound left at 8.695 ns passes every sign-off
+       check, since none compares a bound with the period.
+     - medium
+     - One core period variable reaches the functional SDC, the design
+       description, the read-back's board and the power runs. The shift
+       SDC's two 8.695 ns bounds stay, with their reason. The grade's limits
+       cap the longest bound at 66.664 ns.
+     - ``make check-grades`` in CI, seen to fail on a copy with the irq
+       bound left at 8.695 ns, and the hand-off read-back at both grades.
+   * - G3
+     - Result words launch on the falling res_clk edge, two core periods
+       before the receiver's rising edge, so at 120 MHz res_clk's high time
+       and each word's valid times shrink by about 0.72 ns. The integration
+       notes said the high time holds at any core_clk rate.
+     - medium
+     - Internal hold stays as it is. The integration notes give the result
+       bus windows for each grade from the read-back, and the sentence is
+       corrected.
+     - The output items of the slack check at 120 MHz and
+       ``make rev3-handoff-check`` and ``rev3-handoff-check-120``.
+   * - G4
+     - The interface gave 115 MHz figures only, among them the 28 kHz
+       THETA_STEP example 0x000F_F4E3. A host at 120 MHz that keeps it runs
+       the modelled phase 4.3% fast, and the testbench, which counts in core
+       cycles, cannot see it.
+     - medium
+     - The interface gives every clock-dependent figure for each grade, and
+       THETA_STEP as a formula with both examples.
+     - The interface's tables per grade, with the THETA_STEP examples
+       printed by the reference model (``--theta-step``). No testbench
+       covers a THETA_STEP that is wrong in hertz.

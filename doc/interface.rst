@@ -13,7 +13,8 @@ noise settings, and then enables the channels it wants to track.
 Everything below is seen at the pins. How the chip does it is in the
 Prescott-SFM specification. This document describes metal revision 3 (ID
 0x5F33), the die that ships, and section `ID`_ lists how revisions 1 and 2
-differ from it.
+differ from it. Revision 3 comes in two speed grades, 115 MHz and 120 MHz,
+which differ only in their clocks (`Speed grades`_).
 
 
 Pins
@@ -33,7 +34,7 @@ IOVSS. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
    * - ``core_clk``
      - S
      - in
-     - Core clock, 115 MHz
+     - Core clock, 115 or 120 MHz by speed grade
    * - ``rst_n``
      - S
      - in
@@ -137,35 +138,103 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 14 18 18 50
 
    * - Clock
-     - Frequency
+     - 115 MHz grade
+     - 120 MHz grade
      - Condition
    * - ``core_clk``
-     - 115 MHz
-     - Period 8.695 ns. Free running whenever ``rst_n`` is high.
+     - 115 MHz, 8.695 ns
+     - 120 MHz, 8.333 ns
+     - Free running whenever ``rst_n`` is high.
    * - ``smp_clk``
-     - 14.375 MHz
+     - 14.375 MHz, 69.56 ns
+     - 15.0 MHz, 66.664 ns
      - Exactly ``core_clk`` / 8, taken from the same board reference. Any
        phase, with less than 60 ns of phase wander peak to peak.
    * - ``spi_sclk``
      - up to 20 MHz
+     - up to 20 MHz
      - Period at least 50 ns, high and low at least 25 ns each. Low
        whenever ``spi_cs_n`` changes.
    * - ``res_clk``
-     - 28.75 MHz
-     - Output, ``core_clk`` / 4, period 34.78 ns, 50% duty.
+     - 28.75 MHz, 34.78 ns
+     - 30.0 MHz, 33.332 ns
+     - Output, ``core_clk`` / 4, 50% duty.
+
+The periods are the ones that timing uses. They lie just under the exact
+periods (8.6957 and 8.3333 ns), and every figure that this document derives
+from a cycle count uses them.
 
 The sample clock must run at one eighth of ``core_clk`` from the same
 reference because the engine takes one sample and the result bus carries one
 record every 8 core cycles, with no spare slot. A sample clock that is only
-100 ppm fast brings about 1,400 surplus samples a second, and the chip has no
-choice but to drop them. The phase between the two clocks is free and is
+100 ppm fast brings about 1,400 surplus samples a second at 115 MHz, or 1,500
+at 120 MHz, and the chip has no choice but to drop them. The phase between the two clocks is free and is
 absorbed by the sample FIFO. A clock outside this condition does not upset
 the chip, but it costs samples. Surplus samples are dropped and counted, and a
 slow clock leaves gaps on the result bus. A record that does appear still
 meets the latency bound and carries the right channel.
+
+
+Speed grades
+============
+
+Both grades are the same die on the same masks, and ID reads 0x5F33 in both,
+so the chip cannot tell which grade it runs at. The engine still takes one
+sample every 8 core cycles, and every bound that is counted in cycles holds at
+both grades. The port budgets in ns (30 ns on the sample bus, 14 ns on the
+result bus, 20 ns on SPI) and the other times in ns in this document are the
+same at both grades, and scan shift runs at 25 MHz in both. What changes is
+the time that a cycle count takes, as below.
+
+.. list-table:: Times by speed grade
+   :header-rows: 1
+   :widths: 36 22 21 21
+
+   * - Figure
+     - Count
+     - 115 MHz
+     - 120 MHz
+   * - Updates, all channels
+     - one per 8 core cycles
+     - 14.375 M/s
+     - 15.0 M/s
+   * - Samples per channel
+     - one per 512 core cycles
+     - 224.6 kS/s
+     - 234.4 kS/s
+   * - Latency bound (`Latency`_)
+     - 96 core cycles
+     - 834.7 ns
+     - 800.0 ns
+   * - Worst latency measured (rev3-2)
+     - 82 core cycles
+     - 713.0 ns
+     - 683.3 ns
+   * - ``mod_sync`` high and low, each at least
+     - 2 core cycles
+     - 17.4 ns
+     - 16.7 ns
+   * - Table load after its frame
+     - 4,096 ``smp_clk`` periods
+     - 284.9 µs
+     - 273.1 µs
+   * - BIST after the engine has gone idle
+     - about 16,700 core cycles
+     - 146 µs
+     - 140 µs
+
+Each time is its count at the period of the `Clocks`_ table. Latency and the
+table load are rounded to the nearest 0.1 ns or 0.1 µs, the ``mod_sync``
+minimum is rounded up to 0.1 ns, and the BIST time, whose count is
+approximate, is rounded up to the whole microsecond. The measured latency is
+the worst count of the chip testbench over all its runs in rev3-2, which
+counts core cycles. The 120 MHz column gives that count at 8.333 ns.
+
+The grade also sets THETA_STEP for a given modulation frequency
+(`Modulation phase`_) and the result bus windows (`Result port`_).
 
 
 Sample port
@@ -191,8 +260,9 @@ Latency
 
 The latency of a sample is measured from the rising ``smp_clk`` edge that
 captures it to the falling ``res_clk`` edge that launches word 0 of its record,
-both at the pins. It is at most 96 ``core_clk`` cycles (834.7 ns at 115 MHz)
-for each record, whether the clocks keep the condition above or not.
+both at the pins. It is at most 96 ``core_clk`` cycles for each record,
+whether the clocks keep the condition above or not (`Speed grades`_ gives it
+in ns).
 
 
 Result port
@@ -201,8 +271,47 @@ Result port
 A record is two 16-bit words on consecutive ``res_clk`` periods. The chip
 launches each word on a falling edge of ``res_clk``. The receiver samples on
 the next rising edge, where data and ``res_frame`` are valid at least 14 ns
-before the edge. Records are at least two ``res_clk`` periods (8 core cycles)
-apart and go out in the order of their samples.
+before the edge at both grades. Records are at least two ``res_clk`` periods
+(8 core cycles) apart and go out in the order of their samples.
+
+A word is launched two core periods before the receiver's rising edge, so the
+windows around that edge shrink with the period. The table gives them at the
+slow corner (slow_1p08V_125C) with 10 pF on every output, each the worst over
+the 17 outputs. They come from the read-back of revision 3's timing model, ``make
+rev3-handoff-check`` at 115 MHz and ``make rev3-handoff-check-120`` at
+8.333 ns, on the layout of release 1.4. The integration notes
+(section Result bus in the timing model) give the other corners.
+
+.. list-table:: Result bus windows, slow corner
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (ns)
+     - 115 MHz
+     - 120 MHz
+   * - ``res_clk`` period
+     - 34.78
+     - 33.332
+   * - ``res_clk`` high at its pin
+     - 17.095
+     - 16.371
+   * - Outputs change after the falling edge
+     - −0.057 to 1.396
+     - −0.057 to 1.396
+   * - Valid before the rising edge, required
+     - 14
+     - 14
+   * - Valid before the rising edge
+     - 16.289
+     - 15.565
+   * - Valid after the rising edge
+     - 17.037
+     - 16.313
+
+At 120 MHz the high and the low time of ``res_clk`` are each about two core
+periods, 0.72 ns shorter than at 115 MHz, and the valid times before and after
+the edge shrink by as much. The change times are the die's own delays and do
+not depend on the grade.
 
 .. list-table:: Result record
    :header-rows: 1
@@ -704,7 +813,7 @@ stream must therefore be captured at least 300 ns after the last rising
 as 1. An earlier ``smp_frame`` may start the load too soon, but the stream's
 own word 0 then restarts it. Words 1 to 4095 follow on the next 4095 rising
 edges of ``smp_clk``, and ``smp_frame`` must stay low during them. A frame in the middle of a load restarts it at word 0. A load
-takes 4,096 ``smp_clk`` periods (284.9 µs) after its frame.
+takes 4,096 ``smp_clk`` periods after its frame (`Speed grades`_).
 
 .. list-table:: Table word order
    :header-rows: 1
@@ -733,10 +842,10 @@ as channel 0, and the converter can resume its sweep there with or without
 Known erratum
 -------------
 
-Revisions 1 and 2 have a window of two core cycles (17.4 ns) at the end of a
-load, A-1 and A in the terms of `COMMAND`_. A TABLE_LOAD write that takes
-effect in the core there restarts the load but leaves TABLE_VALID and the
-sticky TABLE_DONE set, so STATUS shows TABLE_VALID, TABLE_BUSY and TABLE_DONE
+Revisions 1 and 2, which exist only in the 115 MHz grade, have a window of
+two core cycles (17.4 ns) at the end of a load, A-1 and A in the terms of
+`COMMAND`_. A TABLE_LOAD write that takes effect in the core there restarts
+the load but leaves TABLE_VALID and the sticky TABLE_DONE set, so STATUS shows TABLE_VALID, TABLE_BUSY and TABLE_DONE
 together for the whole of the new load. CHANNEL_ENABLE writes are then taken
 instead of ignored, ENABLE_IGNORED (revision 2) does not flag them, and the
 TABLE_DONE interrupt comes about 285 µs before the new load ends. A restart at
@@ -760,7 +869,7 @@ clearing BIST_BUSY, setting BIST_DONE, and setting BIST_FAIL if any bit of
 BIST_RESULT is set. BIST overwrites all memories, so the tables must be loaded
 and the noise words written again afterwards. Samples arriving during BIST are
 consumed with no record. BIST runs March C- over 1,664 words and takes about
-16,700 core cycles (146 µs) after the engine has gone idle.
+16,700 core cycles after the engine has gone idle (`Speed grades`_).
 
 
 Modulation phase
@@ -771,15 +880,42 @@ THETA_STEP every core cycle and is set to 0 by a rising edge of ``mod_sync``.
 The accumulator is cleared within five core cycles after the edge reaches the
 pin.
 ``mod_sync`` must stay high and low for at least two ``core_clk`` periods
-(17.4 ns) each. The phase used for a sample is taken when the sample enters
-the core, three to four core cycles after it is captured, and is
+each (`Speed grades`_). The phase used for a sample is taken when the sample
+enters the core, three to four core cycles after it is captured, and is
 ``theta_acc + THETA_OFFSET * 2^16`` in units of 2\ :sup:`-32` turn. The top 8
 bits address the harmonic table, so a sample's phase has a resolution of 1/256
 turn.
 
-For example, a 28 kHz modulation needs THETA_STEP = 28,000 / 115,000,000 ×
-2\ :sup:`32` ≈ 1,045,731 (0x000F_F4E3). A change of THETA_STEP takes effect
-half by half, as each register is written.
+THETA_STEP is the modulation frequency over the core clock frequency, times
+2\ :sup:`32`, rounded to the nearest integer:
+
+   THETA_STEP = round(f\ :sub:`mod` / f\ :sub:`core` × 2\ :sup:`32`)
+
+Here f\ :sub:`core` is the grade's frequency (115 or 120 MHz) and not the
+rounded period of the `Clocks`_ table. The values below come from the
+reference model (``python3 model/sfm_model.py --theta-step 28000 115``, and
+120 for the other grade).
+
+.. list-table:: THETA_STEP for a 28 kHz modulation
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Grade
+     - THETA_STEP
+     - THETA_STEP_HIGH, THETA_STEP_LOW
+   * - 115 MHz
+     - 1,045,731 (0x000F_F4E3)
+     - 0x000F, 0xF4E3
+   * - 120 MHz
+     - 1,002,159 (0x000F_4AAF)
+     - 0x000F, 0x4AAF
+
+The chip cannot tell its grade, so the host must compute THETA_STEP from the
+``core_clk`` that the board supplies. A host that keeps the 115 MHz value on a
+120 MHz board runs the phase 4.3% fast. It is then 0.043 turn ahead by the end
+of each modulation period, which is 11 of the 256 harmonic addresses, and
+without ``mod_sync`` edges the error grows without bound. A change of
+THETA_STEP takes effect half by half, as each register is written.
 
 
 Interrupt

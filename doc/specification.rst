@@ -7,7 +7,8 @@ laser interferometer heads. A converter bank samples the heads in turn and
 sends one 16-bit sample every 8 core cycles. For each sample the chip runs one
 extended Kalman filter step on that head's state and returns the unwrapped
 displacement 96 core cycles later at most. The core clock is 115 MHz, so the
-chip makes 14.375 M updates/s, or 224.6 kS/s per head.
+chip makes 14.375 M updates/s, or 224.6 kS/s per head. The die that ships also
+comes in a 120 MHz grade on the same masks (see `Speed grades`_).
 
 The pins, registers and pin timing are given in the Prescott-SFM interface,
 which is the reference for verification. This page is the plan behind it.
@@ -503,10 +504,10 @@ Clocks and crossings
      - Source
      - Registers
    * - ``core_clk``
-     - Pad, 115 MHz
+     - Pad, 115 or 120 MHz
      - Everything not listed below
    * - ``smp_clk``
-     - Pad, 14.375 MHz
+     - Pad, ``core_clk`` / 8
      - FIFO entries, Gray write pointer, channel counter
    * - ``spi_sclk``
      - Pad, up to 20 MHz
@@ -520,9 +521,10 @@ its upper bit through the test-mode multiplexer. The multiplexer and the
 clock inverter in front of it are kit cells with fixed names (``u_clk_mux``,
 ``u_clk_inv``), because the constraints create ``res_clk`` on the
 multiplexer's output. The same counter sets the record grid. The result
-registers load on the falling edge of ``res_clk``, which gives 17.4 ns of data
-valid time before the receiver's rising edge against the 14 ns that the
-interface asks for. The port is timed on its own clock, and ``core_clk`` to ``res_clk``
+registers load on the falling edge of ``res_clk``, two core periods before
+the receiver's rising edge. That gives up to 17.4 ns of data valid time at
+115 MHz and 16.7 ns at 120 MHz, against the 14 ns that the interface asks
+for. The port is timed on its own clock, and ``core_clk`` to ``res_clk``
 are ordinary paths between related clocks with no exception.
 
 .. list-table:: Crossings
@@ -972,7 +974,8 @@ Modes and scan
      - 0
      - 0
      - ``core_clk`` 8.695 ns, ``smp_clk`` 69.56 ns, ``spi_sclk`` 50 ns,
-       ``res_clk`` 34.78 ns
+       ``res_clk`` 34.78 ns (8.333, 66.664 and 33.332 ns in the 120 MHz
+       grade)
    * - shift
      - 1
      - 1
@@ -1055,6 +1058,91 @@ In the patched RTL each change is ordinary logic. In revision 2 the new terms
 sit in the status word, read multiplexer and interrupt logic while the
 spare inputs stay tied. The two forms are logically equal, and equivalence of
 the changed layout with the patched RTL must show it.
+
+
+Speed grades
+============
+
+Revision 3 (ID 0x5F33) comes in two speed grades of the same die on the same
+masks. The layout was built and signed off at 115 MHz (``core_clk``
+8.695 ns) in release 1.4. The 120 MHz grade (8.333 ns) of release 1.5 takes
+that layout as it is and signs it off again with the functional constraints,
+the limits and the testbench at the shorter period (rev3-120-1). The chip has
+no way to know its grade.
+
+These change with the grade:
+
+- the ``core_clk`` period, and with it ``smp_clk`` (``core_clk`` / 8) and
+  ``res_clk`` (``core_clk`` / 4)
+- the update rate (14.375 or 15.0 M updates/s) and the rate per head (224.6
+  or 234.4 kS/s)
+- the time in ns of every cycle count, such as the latency bound, the table
+  load, BIST and the minimum ``mod_sync`` pulse
+- THETA_STEP for a given modulation frequency
+- the result bus windows, since ``res_clk`` is high and low for two core
+  periods each
+
+These do not: the layout, the masks and the netlist, 8 cycles per update and
+at most 96 cycles of latency, the port budgets in ns (30 ns on the sample
+bus, 14 ns on the result bus, 20 ns on SPI at 20 MHz), and scan shift at
+25 MHz with its constraints. The interface gives the clocks and times of each
+grade (sections Clocks and Speed grades).
+
+Choice of 120 MHz
+-----------------
+
+In rev3-2 the worst func setup path at the slow corner has +0.618 ns at
+8.695 ns. That slack already allows for the 0.25 ns setup uncertainty and 5%
+OCV, so the die's paths need 8.077 ns, or 123.8 MHz. A shorter period takes
+its whole difference off each path that is bounded by one core period, which
+includes the SPI read crossing. We take the round grade below 123.8 MHz.
+
+.. list-table:: Slack at the slow corner by period
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - 8.695 ns (rev3-2)
+     - 8.333 ns (rev3-120-1)
+     - 8.000 ns, expected
+   * - Worst func setup
+     - +0.618 ns
+     - +0.256 ns
+     - about −0.08 ns
+   * - Worst ``request_addr`` to ``spi_read_data`` endpoint
+     - +0.826 ns
+     - +0.464 ns
+     - about +0.131 ns
+
+125 MHz would miss by about 0.08 ns. A metal revision can add, resize or move
+no cell, so closing it would need a new base layout.
+
+The limiting path at 8.333 ns runs from the update sequencer's
+``slot_phase[0]`` into a multiplier's operand register. Hold does not depend
+on the period and stays +0.099 ns at the fast corner, and scan shift keeps
++0.423 ns.
+
+At 120 MHz the high and low times of ``res_clk`` fall by 0.72 ns each. At the
+slow corner a word's valid time after the receiver's edge falls from
+17.037 ns to 16.313 ns, and its valid time before the edge from 16.289 ns to
+15.565 ns, against the 14 ns budget (hand-off read-back at each grade).
+
+The testbench's resets run does not pass at 8.333 ns. It writes 210 settings
+over SPI at a fixed 20 MHz during a table load of 4,096 sample periods and
+expects to be done by sample 68 after the load, which holds down to a core
+period of 8.515 ns (117.4 MHz). Below that its plan slips, and with it the
+gate-level, coverage and mutant checks that need every run to pass. The die
+meets every other check at 8.333 ns, so the 120 MHz grade is not signed off
+with this testbench, and 117.4 MHz is the highest core clock at which
+everything that was run passes.
+
+The testbench counts in core cycles and checks the modulation phase with a
+fixed THETA_STEP, so it cannot see a THETA_STEP that does not match the
+grade. A host that kept the 115 MHz value at 120 MHz would run the modelled
+phase 4.3% fast, 0.043 turn by the end of each modulation period (11 of the
+256 harmonic addresses), and with ``mod_sync`` low the error grows without
+bound. The interface therefore gives THETA_STEP for each grade, computed by
+the reference model.
 
 
 Verification and sign-off

@@ -5,7 +5,9 @@ Every function below does exactly the integer arithmetic of the RTL: each produc
 run_engine() takes the offered samples in slot order and returns the result records.
 """
 
+import argparse
 import math
+import sys
 
 import numpy as np
 
@@ -314,6 +316,14 @@ def displacement(phase):
     return unsigned_field(phase >> (PHASE_FRACTION - 12), DISPLACEMENT_BITS)
 
 
+def theta_step(modulation_hz, core_mhz):
+    """THETA_STEP register value: modulation phase step per core cycle, unit 2^-32 turn."""
+    step = int(math.floor(modulation_hz / (core_mhz * 1e6) * (1 << 32) + 0.5))
+    if not 0 <= step < (1 << 32):
+        raise ValueError("THETA_STEP out of range: %d" % step)
+    return step
+
+
 # ---------------------------------------------------------------- engine
 
 class Engine:
@@ -384,3 +394,18 @@ def run_engine(offers, settings, collision_window, bessel_rows=None, harmonic_ro
         if record is not None:
             records.append(record)
     return records
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--theta-step", nargs=2, type=float, required=True,
+                        metavar=("MODULATION_HZ", "CORE_MHZ"),
+                        help="print THETA_STEP for a modulation frequency and a core clock")
+    arguments = parser.parse_args()
+    modulation_hz, core_mhz = arguments.theta_step
+    print("0x%08X" % theta_step(modulation_hz, core_mhz))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
