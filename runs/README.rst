@@ -41,6 +41,8 @@ same, partial sign-off rev3-p1          GDS            +0.618    0        +0.099
 same, whole sign-off rev3-1             GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-3
 clean checkout of f1da0a5, signoff-9    GDS            +0.617    0        +0.099           0           0     964,439      release-1.4
 revision 3 of f1da0a5, rev3-2           GDS            +0.618    0        +0.099           0           0     964,439      release-1.4
+clean checkout of 4e62a17, 115 MHz      GDS            n/a       n/a      n/a              0           0     964,439      grade-120
+revision 3 at 120 MHz, rev3-120-1       GDS            +0.256    0        +0.099           0           0     964,439      grade-120
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
@@ -100,3 +102,8 @@ setup and fast hold).
 signoff-9 and rev3-2 are the release 1.4 runs: one ``make signoff SIGNOFF_FLAGS=--release`` on a
 fresh clone of f1da0a5, which rebuilt the base, revision 2 and revision 3 byte for byte as the
 earlier rows' DEFs and signed off the base and revision 3; their WNS and hold are sign-off's.
+"clean checkout of 4e62a17, 115 MHz" rebuilt all three layouts after the constraints were written
+from one core period, with no sign-off run, and every final DEF equals release 1.4's. rev3-120-1
+is the sign-off run of revision 3's layout at 120 MHz, and probe-8515 and probe-8515-cm ran the
+bench, coverage and mutant checks alone at 8.515 ns, the highest core clock at which the
+testbench's resets run passes (record "120 MHz grade of metal revision 3").
