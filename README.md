@@ -145,8 +145,8 @@ one testbench run. These weaknesses remain, each with its figure:
 ## Building and testing
 
 The test command of every landing is `make ci` (run by `.ci/run`, about 15
-minutes; it passed with an empty HOME on a fresh clone of commit CI_COMMIT in
-CI_TIME). It runs the grade settings check, with its copy of the constraints
+minutes; it passed with an empty HOME on a fresh clone of commit 72ef3bd in
+12 min 58 s). It runs the grade settings check, with its copy of the constraints
 that must fail, the sign-off command's lock, design, testbench and
 mutant checks, the BIST fault and clock-enable edge benches and the unit
 restart testbench on revision 3's RTL in the simulator, synthesis, floorplan
