@@ -245,6 +245,22 @@ and from the power script on each layout (power):
 
 
 
+Figures of the base and of revision 2 in the same runs: shift-mode setup
++0.436 ns on the base and +0.426 ns on revision 2 (the ``rst_n`` recovery had
+fallen from +0.628 to +0.502 ns in release 1.2, when the func repair stage put
+a buf_4 on the reset tree), the SPI read crossing +0.828 and +0.825 ns, and
+343 of 27,487 and 341 of 27,493 rtl compare points on random cycles. The chip
+testbench of revision 3 took 39.9 s at RTL in rev3-1, and revision 2's 23.9 s
+in eco-2.
+
+Until commit 6778d9f, after release 1.3, the control unit testbench failed at
+some seeds (5 and 8, and 25 of seeds 1 to 100). The simulator's random start
+could leave the reset synchronizer's output low from time zero, and flops with
+an asynchronous reset on a closed clock gate then never saw a reset edge (on
+silicon the reset acts on its level). The testbench now bypasses the
+synchronizer until ``rst_n`` first falls, and seeds 1 to 30 pass.
+
+
 Release 1.3
 ===========
 

@@ -87,60 +87,39 @@ one testbench run. These weaknesses remain, each with its figure:
 - The testbench counts in core cycles, so it cannot see a THETA_STEP that was
   left at the 115 MHz value on a 120 MHz board, which runs the modelled phase
   4.3% fast.
-- Revision 3 fixes the table-restart erratum, which revisions 1 and 2 keep.
-  There a TABLE_LOAD that reaches the core in the two core cycles (17.4 ns)
-  around the acknowledge of the running load's last word leaves TABLE_VALID
-  and TABLE_DONE set for the new load. Enable writes are then taken and not
-  flagged, and the TABLE_DONE interrupt comes about 285 us early. A restart at
-  a random time hits the window about 6e-5 of the time. `make restart-bench`
-  passes on revision 3 in CI, and `make restart-bench-rev1` and `make
-  restart-bench-rev2` fail (10 of 70 restarts, 18 of 51 sweep steps) as the
-  erratum's listed miss. The interface's host workaround stays for them.
-- On every revision, a restart written in cycle A leaves TABLE_BUSY at 0 for
-  the one core cycle A+1 (`sample_port` clears it on the final acknowledge
-  before the new `table_start` sets it again). No STATUS read can see it, and
-  with `smp_clk` at an eighth of `core_clk` no sample is offered in it. The
-  unit testbench counts it, and `+strict_busy` fails on it.
-- The shift-mode worst slack is +0.436 ns on the base, +0.426 ns on revision
-  2 and +0.423 ns on revision 3, at an island reset buffer's unloaded output,
-  which ends the `rst_n` bound. In release 1.2 the `rst_n` recovery fell from
-  +0.628 to +0.502 ns, left as it is, because the func repair stage put a
-  buf_4 on the reset tree (`runs/shift-recovery.rst`).
-- The SPI read crossing reaches +0.828 ns on the base, +0.825 ns on revision 2
-  and +0.826 ns on revision 3 at the slow corner, over the aim of 0.5 ns.
-- Revision 3 alters 9 masks (Metal1 to Metal5, Via1 to Via4). `net7319` must
-  lose two pins and has wire on all five metals, and the ECO stage draws every
-  touched net again whole. Fewer masks would need a step that keeps a net's
-  trunk and edits only its stubs, which the flow does not have.
+- Revisions 1 and 2 keep the table-restart erratum that revision 3 fixes: a
+  TABLE_LOAD within two core cycles of the running load's last acknowledge
+  leaves TABLE_VALID and TABLE_DONE set (about 6e-5 of random restarts). `make
+  restart-bench` passes on revision 3 in CI, and `make restart-bench-rev1` and
+  `make restart-bench-rev2` fail (10 of 70 restarts, 18 of 51 sweep steps) as
+  the erratum's listed miss. The interface's host workaround stays for them.
+- On every revision a restart written in cycle A leaves TABLE_BUSY at 0 for
+  the one core cycle A+1. No STATUS read can see it and no sample is offered
+  in it. The unit testbench counts it, and `+strict_busy` fails on it.
+- Shift-mode setup is +0.423 ns on revision 3, at an island reset buffer's
+  unloaded output that ends the `rst_n` bound (`runs/shift-recovery.rst`).
+- The SPI read crossing has +0.826 ns at 115 MHz, over the aim of 0.5 ns, and
+  +0.464 ns at 120 MHz, under it.
+- Revision 3 alters 9 masks (Metal1 to Metal5, Via1 to Via4), because the ECO
+  stage draws every touched net again whole and `net7319` has wire on all five
+  metals. Fewer masks would need a step that edits only a net's stubs.
 - The change lists in `eco/rev2` and `eco/rev3` name instances and nets of the
-  exact base build and of revision 2's. The layout is the same at a fixed
-  thread count (revision 2's final DEF equals release 1.3's byte for byte),
-  but any change to the base's RTL or flow needs new change lists.
-- Revision 3's chip testbench copy runs its twelve runs in 42.2 s together
-  at RTL by sign-off's figure in rev3-2 (39.9 s in rev3-1's report, 23.9 s
-  for revision 2 in eco-2), over the 40 s aim, because the four chained table
-  loads add about 5 s to the bringup run. The bench check notes that this
-  slows the gatesim and mutants checks, and both passed.
-- The control mutant draw catches 17 of 20 with the chip testbench alone and
-  19 of 20 with all testbenches. The survivor of the full count (the `u_harm`
-  collar's `wen_q` inverted) cannot be seen at any pin, as the specification's
-  test plan reasons from the macro model and the collar.
-- The rtl check rests 343 of 27,487 (base), 341 of 27,493 (revision 2) and
-  339 of 27,493 (revision 3, rev3-1 and rev3-2) compare points (the
+  exact base build, so any change to the base's RTL or flow needs new lists.
+- Revision 3's chip testbench runs its twelve runs in 42.2 s together at RTL
+  by sign-off's figure in rev3-2 (38.1 s at 120 MHz in rev3-120-1), over the
+  40 s aim, because its four chained table loads add about 5 s.
+- The control mutant draw catches 17 of 20 with the chip testbench alone (19 of
+  20 with all testbenches). The survivor (the `u_harm` collar's `wen_q`
+  inverted) cannot be seen at any pin.
+- The rtl check rests 339 of 27,493 compare points of revision 3 (the
   multipliers' partial-product registers) on 20,000 random cycles.
 - Power and the quarter-load ratio rest on the SRAMs' typical-only access
-  energy and are estimates. The sign-off command's cell power is higher than
-  the script's by the doubled register clock-pin energy (`runs/power-trace.rst`).
-- The 205 registers that stay on the free clock and the buffers that reach
-  them draw about 1.6 mW in idle (`runs/idle-gating.rst`).
+  energy and are estimates, and the sign-off command's cell power is higher
+  than the script's by the doubled register clock-pin energy
+  (`runs/power-trace.rst`). The 205 registers on the free clock draw about
+  1.6 mW in idle (`runs/idle-gating.rst`).
 - OpenSTA reads the `res_clk` arcs of the timing model with a warning for each
   (integration notes, section Known limits).
-- Until commit 6778d9f, after release 1.3, the control unit testbench failed
-  at some seeds (5 and 8, and 25 of seeds 1 to 100). The simulator's random
-  start could leave the reset synchronizer's output low from time zero, and
-  flops with an asynchronous reset on a closed clock gate then never saw a
-  reset edge (on silicon the reset acts on its level). The testbench now
-  bypasses the synchronizer until `rst_n` first falls, and seeds 1 to 30 pass.
 
 ## Building and testing
 
