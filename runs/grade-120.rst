@@ -27,6 +27,13 @@ revision 3 0cacc607ecbf7332…          same
 The GDS files are not compared byte for byte, because the writer stamps each
 one with its time.
 
+On that build ``make signoff-scripts`` of commit 8733fe5 then passed in
+3 min 9 s: the floorplan check, scan shift through 16 of 16 chains, scan
+capture, the four-state reset on revision 3's RTL, synthesis and final netlist,
+and the power runs at 8.695 ns, with release 1.4's figures to the last digit
+(2.829, 13.735 and 36.156 mW of cells), and at 8.333 ns, with the figures
+below.
+
 ``make check-grades`` evaluates the functional SDC with tclsh at each grade
 and checks every clock and bound against P, P + 20 ns or 8P of that grade, the
 limits files against the grade's clocks and the longest bound, and the
