@@ -43,6 +43,7 @@ clean checkout of f1da0a5, signoff-9    GDS            +0.617    0        +0.099
 revision 3 of f1da0a5, rev3-2           GDS            +0.618    0        +0.099           0           0     964,439      release-1.4
 clean checkout of 4e62a17, 115 MHz      GDS            n/a       n/a      n/a              0           0     964,439      grade-120
 revision 3 at 120 MHz, rev3-120-1       GDS            +0.256    0        +0.099           0           0     964,439      grade-120
+revision 3 of 849e1c6, rev3-3           GDS            +0.618    0        +0.099           0           0     964,439      grade-120
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze

@@ -167,6 +167,17 @@ sign-off's, worst +0.725 ns``). With ``--grade 120 --period 8.695`` the grade's
 SDC check fails as well (``FAIL  sfm_chip_func_120.sdc sets core_clk to
 8.333 ns, the grade's 8.695 ns``).
 
+Revision 3 at 115 MHz on the same commit
+----------------------------------------
+
+A whole sign-off of ``signoff/sfm_chip_rev3.toml``, with no flags, ran on the
+clean build of commit 849e1c6 (rev3-3, 108 min). It printed SIGNOFF PASS with
+31 checks passed, the record check among them, so the settings split into
+``signoff/sfm_chip_rev3.common.toml`` and the constraints written from one
+period sign off as release 1.4 did: func setup +0.618 ns at slow, hold
++0.099 ns at fast, shift setup +0.423 ns, 73.44 mW and a VDD drop of 3.01 mV.
+It was not a release run.
+
 Not run or not met
 ------------------
 
