@@ -1,9 +1,9 @@
 # Metal revisions, included by the top Makefile
 #
-# Revision 2 (release 1.3) edits the base's final layout and revision 3 edits revision 2's. Each
-# has its own patch folder, source copy and layout folder, and a revision's copy applies the
-# patches of every earlier revision and then its own.
-REVISIONS = rev2 rev3
+# Revision 2 (release 1.3) edits the base's final layout, and revisions 3 and 4 each edit the one
+# before. Each has its own patch folder, source copy and layout folder, and a revision's copy
+# applies the patches of every earlier revision and then its own.
+REVISIONS = rev2 rev3 rev4
 
 rev2_NUMBER = 2
 rev2_PATCH_DIRS = eco/rev2
@@ -17,8 +17,14 @@ rev3_CHANGES = eco/rev3/changes.txt
 rev3_CONFIG = signoff/sfm_chip_rev3.toml
 rev3_SIGNOFF_DIR = build/signoff/sfm_chip_rev3
 
+rev4_NUMBER = 4
+rev4_PATCH_DIRS = eco/rev2 eco/rev3 eco/rev4
+rev4_CHANGES = eco/rev4/changes.txt
+rev4_CONFIG = signoff/sfm_chip_rev4.toml
+rev4_SIGNOFF_DIR = build/signoff/sfm_chip_rev4
+
 # the revision that ships
-SHIPPING = rev3
+SHIPPING = rev4
 
 # patched sources
 .PHONY: $(REVISIONS:%=%-sources)

@@ -9,10 +9,12 @@
 ECO_BASE_DIR := $(or $(BUILD_DIR),build/sfm_chip)
 rev2_START = $(ECO_BASE_DIR)
 rev3_START = build/sfm_chip_rev2
+rev4_START = build/sfm_chip_rev3
 
 # spares used by the revisions before
 rev2_USED_BEFORE =
 rev3_USED_BEFORE = build/sfm_chip_rev2/used_spares.txt
+rev4_USED_BEFORE = build/sfm_chip_rev3/used_spares.txt
 
 rev_dir = build/sfm_chip_$(1)
 rev_sources = build/eco/$(1)/src
@@ -40,6 +42,7 @@ $(REVISIONS:%=build/sfm_chip_%/1_synth.ok): build/sfm_chip_%/1_synth.ok: %-sourc
 $(REVISIONS:%=%-layout): %-layout: build/sfm_chip_%/6_final.ok
 build/sfm_chip_rev2/6_final.ok: $(ECO_BASE_DIR)/6_final.ok
 build/sfm_chip_rev3/6_final.ok: build/sfm_chip_rev2/6_final.ok
+build/sfm_chip_rev4/6_final.ok: build/sfm_chip_rev3/6_final.ok
 # The acceptance report times the change at the 115 MHz grade and then at 120 MHz, on the layout
 # before and on the revision's own.
 $(REVISIONS:%=build/sfm_chip_%/6_final.ok): build/sfm_chip_%/6_final.ok: FORCE
@@ -139,10 +142,12 @@ $(SHIPPING)-handoff-check-120:
 
 # masks that a revision alters: its GDS against the one of the revision before
 rev3_MASKS_AGAINST = build/sfm_chip_rev2
-.PHONY: rev3-masks
-rev3-masks: build/sfm_chip_rev3/6_gds.ok build/sfm_chip_rev2/6_gds.ok
-	$(KLAYOUT_PYTHON) scripts/mask_compare.py --before $(rev3_MASKS_AGAINST)/6_final.gds \
-	    --after build/sfm_chip_rev3/6_final.gds --out build/sfm_chip_rev3/reports/masks.txt
+rev4_MASKS_AGAINST = build/sfm_chip_rev3
+.PHONY: rev3-masks rev4-masks
+rev3-masks rev4-masks: rev%-masks: build/sfm_chip_rev%/6_gds.ok
+	$(MAKE) $(rev$*_MASKS_AGAINST)/6_gds.ok
+	$(KLAYOUT_PYTHON) scripts/mask_compare.py --before $(rev$*_MASKS_AGAINST)/6_final.gds \
+	    --after build/sfm_chip_rev$*/6_final.gds --out build/sfm_chip_rev$*/reports/masks.txt
 
 # hand-off views of a revision, with the parasitics of its sign-off run; a revision leaves the
 # scan chains as they are, so the base's chain list stands for it
