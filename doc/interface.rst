@@ -221,15 +221,14 @@ the time that a cycle count takes, as below.
      - 4,096 ``smp_clk`` periods
      - 284.9 µs
      - 273.1 µs
-   * - BIST after the engine has gone idle
-     - about 16,700 core cycles
-     - 146 µs
-     - 140 µs
+   * - BIST from its command, engine idle
+     - 16,741 core cycles
+     - 145.6 µs
+     - 139.5 µs
 
-Each time is its count at the period of the `Clocks`_ table. Latency and the
-table load are rounded to the nearest 0.1 ns or 0.1 µs, the ``mod_sync``
-minimum is rounded up to 0.1 ns, and the BIST time, whose count is
-approximate, is rounded up to the whole microsecond. The measured latency is
+Each time is its count at the period of the `Clocks`_ table. Latency, the
+table load and BIST are rounded to the nearest 0.1 ns or 0.1 µs, and the
+``mod_sync`` minimum is rounded up to 0.1 ns. The measured latency is
 the worst count of the chip testbench over all its runs in rev3-2, which
 counts core cycles. The 120 MHz column gives that count at 8.333 ns.
 
@@ -652,7 +651,8 @@ STATUS
    * - 3
      - ENGINE_BUSY
      - RO
-     - At least one update is in flight
+     - At least one update is in flight. Each accepted sample holds it from
+       5 to 13 core cycles after its capture until 70 cycles later
    * - 8
      - TABLE_DONE
      - W1C
@@ -834,10 +834,10 @@ takes 4,096 ``smp_clk`` periods after its frame (`Speed grades`_).
 
 When word 4095 is written, TABLE_VALID is set, TABLE_BUSY is cleared and the
 sticky TABLE_DONE is set. A restart at that moment is given under `COMMAND`_.
-No sample is processed and no record is sent while TABLE_BUSY is set. The
-channel count runs on through the load, so the sample after word 4095 counts
-as channel 0, and the converter can resume its sweep there with or without
-``smp_frame``.
+No sample is offered to the engine while TABLE_BUSY is set, and updates
+already in flight finish and send their records. The channel count runs on
+through the load, so the sample after word 4095 counts as channel 0, and the
+converter can resume its sweep there with or without ``smp_frame``.
 
 Known erratum
 -------------
@@ -868,8 +868,9 @@ BIST waits until ENGINE_BUSY is 0, then tests all nine memories. It ends by
 clearing BIST_BUSY, setting BIST_DONE, and setting BIST_FAIL if any bit of
 BIST_RESULT is set. BIST overwrites all memories, so the tables must be loaded
 and the noise words written again afterwards. Samples arriving during BIST are
-consumed with no record. BIST runs March C- over 1,664 words and takes about
-16,700 core cycles after the engine has gone idle (`Speed grades`_).
+consumed with no record. BIST runs March C- over 1,664 words. BIST_DONE is
+set 16,741 core cycles after the COMMAND write takes effect, or 16,723 cycles
+after ENGINE_BUSY falls, whichever comes later (`Speed grades`_).
 
 
 Modulation phase
@@ -932,12 +933,13 @@ Dropped and rejected samples
 A sample is dropped when more than two samples wait in the sample FIFO at the
 start of an update slot. The oldest is dropped first. A sample of an enabled
 channel is rejected when its channel is not the one the engine has prepared
-for that slot, or when an update of the same channel is still in flight. A
-sample of a disabled channel is never rejected. It only moves the engine on
-to the channel after it. This happens only
-after a drop, a missing sample, an extra ``smp_frame`` or a clock outside the
-stated condition. After a reject the engine expects the channel that follows
-the rejected one.
+for that slot, or when an update of the same channel was accepted in one of
+the last 8 slots, that is, within the last 8 samples at the nominal rate. A
+repeat 9 samples later is accepted. A sample of a disabled channel is never
+rejected. It only moves the engine on to the channel after it. This happens
+only after a drop, a missing sample, an extra ``smp_frame`` or a clock outside
+the stated condition. After a reject the engine expects the channel that
+follows the rejected one.
 
 A dropped or rejected sample sends no record and changes no channel state. It
 adds one to DROP_COUNT and sets DROP, which raises ``irq`` when IRQ_ENABLE bit
@@ -1000,8 +1002,10 @@ end.
        ``smp_frame`` at edge 5 may be accepted, and from edge 6 on the first
        sample with ``smp_frame`` is accepted.
    * - ``spi_mosi``, ``spi_sclk``
-     - Ignored. A frame in progress when ``rst_n`` rises, or one that starts
-       less than 100 ns after it, has no effect, and a read in it returns 0.
+     - Ignored. A frame in progress when ``rst_n`` rises has no effect, and a
+       read in it returns 0. A frame that starts less than 100 ns after
+       ``rst_n`` rises either takes effect whole or has none, so a read in it
+       returns the register or 0.
    * - ``spi_miso``
      - 0
    * - ``res_clk``
@@ -1067,15 +1071,15 @@ record that appears is correct for the setting that its sample saw.
      - The order is free. DROP_COUNT ends at 0 or 1.
    * - Sample dropped (three or more waiting)
      - No record, counted, DROP set.
-   * - Sample rejected (wrong channel or same channel in flight)
+   * - Sample rejected (wrong channel, or same channel within 8 samples)
      - No record, no state change, counted, DROP set.
    * - Missing ``smp_frame``
      - No effect. The channel count wraps after 63.
    * - Extra ``smp_frame``
      - The channel count restarts at 0. The first sample after it is
-       rejected, and so is every following sample whose channel still has an
-       update in flight. The sweep then continues from the channel after the
-       last rejected one.
+       rejected, and so is every following sample whose channel had an update
+       accepted within the last 8 samples. The sweep then continues from the
+       channel after the last rejected one.
    * - FIFO full
      - The arriving sample is lost, as given above. When the core runs
        again, all but the newest two waiting samples are dropped and counted
@@ -1084,8 +1088,9 @@ record that appears is correct for the setting that its sample saw.
 For example, with all channels enabled, let an extra frame arrive four
 samples after a real one, so the channels read 0, 1, 2, 3, 0, 1, 2, 3, 4, 5. The second sample of channel 0 is
 rejected because the engine expected channel 4. The second samples of
-channels 1, 2 and 3 are rejected because their first updates are still in
-flight. Channel 4 is updated normally, and DROP_COUNT has gone up by 4.
+channels 1, 2 and 3 are rejected because their first updates were accepted
+4 samples earlier. Channel 4 is updated normally, and DROP_COUNT has gone up
+by 4.
 
 
 Test mode

@@ -400,10 +400,12 @@ bus. These totals are the schedule's. The engine's unit bench measured 62
 cycles from offer to word 0 at NUM_MULT = 6, and the chip bench reports the
 worst case of each run as ``FIGURE latency_cycles``.
 
-A channel's last write-back (cycle 61) must come before the prefetch read of
-its next update. The collision window is therefore 8 slots at II = 8, and a
-sample of a channel that had an update start in the last 8 slots is
-rejected. In normal operation the same channel comes back after 64 slots.
+A channel's last write-back (cycle 61 at II = 8, 63 at II = 6) must come
+before the prefetch read of its next update (cycle −6 or −4 of that update's
+slot). The collision window is therefore 8 slots at II = 8 and 11 slots at
+II = 6, and a sample of a channel that had an update start within the window
+is rejected. In normal operation the same channel comes back after 512 core
+cycles, which is 64 slots at II = 8.
 
 Slot grid and sample flow
 -------------------------
