@@ -394,7 +394,8 @@ grid takes the offset in it that makes a finished record wait least for its
 Word 0 is staged in grid phase 5 (mod 8) and loaded by the falling ``res_clk``
 edge at the end of phase 7, and word 1 is staged in phase 1 and loaded at the
 end of phase 3. At NUM_MULT = 8 (II = 6) the same script gives 62 to 68 cycles
-from offer to word 0, 79 in all and 85 with one more waiting sample.
+from offer to word 0 (70 for a record behind the shared load described under
+`Slot grid and sample flow`_), 79 in all and 85 with one more waiting sample.
 NUM_MULT = 4 would give 85 and 97, besides not keeping up with the sample
 bus. These totals are the schedule's. The engine's unit bench measured 62
 cycles from offer to word 0 at NUM_MULT = 6, and the chip bench reports the
@@ -418,11 +419,28 @@ the sample with no memory write. After any offer the engine prefetches the
 channel after the offered one. Drops and rejects are counted together.
 
 A disabled channel's sample is consumed with no update, no memory access and
-no record, and it is never counted as a reject. This matters after a table
-load, which stops the offers while the converter's channel count runs on, so
-the first offer afterwards rarely matches the prefetched channel. With all
-channels disabled it only moves the engine on. Records wait in a four-entry queue for their place on the result
-bus, which they always find at NUM_MULT = 6.
+no record, and it is never counted as a reject. With all channels disabled it
+only moves the engine on.
+
+A table load stops the offers while the converter's channel count runs on, so
+the first offer afterwards rarely matches the prefetched channel. The
+sequencer keeps a flag, ``prefetch_in_step``, that TABLE_BUSY clears and the
+next offer sets again. An offer made with the flag clear counts no reject, and
+an enabled channel's sample that does not match is consumed with no record, as
+a disabled one is. A collision cannot be missed this way, because a load
+outlasts every update in flight.
+
+Records wait in a four-entry queue for their place on the result bus, which
+takes one record every 8 cycles at grid phase 5 (mod 8). At NUM_MULT = 6 every
+slot has a load of its own. At NUM_MULT = 8 the four slots of a grid period
+share three loads, and after updates in the slots of grid phases 19 and 1 the
+record of the second waits for the next load. The sequencer then withholds
+the slot strobe in phase 7, so that no other record misses its own load and
+the queue never holds more than two records. Samples that find no slot meet
+the drop rule at the next strobe and are counted, and every record stays
+within the latency bound. In simulation at the nominal rate, with up to 68 ns
+of phase wander, no sample was dropped and every record left the pins at the
+same core edge as without the withheld strobe.
 
 
 Memories

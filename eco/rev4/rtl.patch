@@ -1,4 +1,4 @@
-Metal revision 4: no reject at the first offer after a table load, and the busy bits of STATUS held through their done pulses
+Metal revision 4: no reject at the first offer after a table load, the busy bits of STATUS held through their done pulses, and at NUM_MULT = 8 the slot strobe withheld where two records would share one result bus load
 
 diff -ruN a/rtl/multiplier_array.sv b/rtl/multiplier_array.sv
 --- a/rtl/multiplier_array.sv
@@ -74,7 +74,48 @@ diff -ruN a/rtl/update_sequencer.sv b/rtl/update_sequencer.sv
  
    // grid and slot counters
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -78,6 +80,18 @@
+@@ -56,10 +58,39 @@
+     end
+   end
+ 
+-  assign slot_strobe = slot_phase == 4'd0;
+   assign offer_cycle = slot_phase == 4'd1;
+   assign slot_end    = slot_phase == SLOT_LAST;
+ 
++  // record pacing
++  function automatic int record_load(int slot);
++    int ready;
++    ready = slot + record_ready(C) + 1;
++    return ready + phase_of(RECORD_LOAD_PHASE - ready, 8);
++  endfunction
++
++  function automatic int shared_slot();
++    for (int slot = slot_offset(C); slot < GRID_PERIOD; slot += II) begin
++      if (record_load(slot) == record_load(slot - II)) return slot;
++    end
++    return -1;
++  endfunction
++
++  if (II < 8) begin : g_record_pace
++    localparam int SHARED = shared_slot();
++    localparam logic [4:0] HELD_PHASE = 5'((SHARED + II) % GRID_PERIOD);
++
++    // Two slots of every grid period share one record load, and the second one's record waits for
++    // the next load, which belongs to the slot after it. We withhold that slot's strobe after
++    // updates in both slots before it, so no record waits twice and the sample port drops the surplus.
++    assign slot_strobe = slot_phase == 4'd0 && !(grid_phase == HELD_PHASE && stage_valid[1] && stage_valid[2]);
++
++    if (SHARED < 0 || GRID_PERIOD / II != GRID_PERIOD / 8 + 1) begin : g_pace_check
++      $fatal(1, "record pacing needs exactly one shared record load per grid period");
++    end
++  end else begin : g_every_slot
++    assign slot_strobe = slot_phase == 4'd0;
++  end
++
+   // offer checks
+   assign mismatch = offer_channel != prefetch_channel;
+   assign enabled  = channel_enable[offer_channel] & table_valid;
+@@ -78,6 +109,18 @@
    assign offer_accept = offer_valid & ~mismatch & ~collision & enabled & prefetch_valid;
    assign next_channel = offer_valid ? offer_channel + 6'd1 : prefetch_channel;
  
@@ -93,7 +134,7 @@ diff -ruN a/rtl/update_sequencer.sv b/rtl/update_sequencer.sv
    // prefetch target and fresh flags, on the free clock so that enables are followed while idle
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -86,7 +100,7 @@
+@@ -86,7 +129,7 @@
        prefetch_fresh   <= 1'b1;
        reject_pulse     <= 1'b0;
      end else begin
@@ -102,7 +143,7 @@ diff -ruN a/rtl/update_sequencer.sv b/rtl/update_sequencer.sv
        if (offer_cycle) begin
          prefetch_channel <= next_channel;
          prefetch_valid   <= channel_enable[next_channel] & table_valid;
-@@ -172,6 +186,7 @@
+@@ -172,6 +215,7 @@
    always @(posedge clk) begin
      if (rst_n && offer_valid) begin
        assert (offer_cycle) else $error("offer outside the offer cycle");
