@@ -95,8 +95,10 @@ plusargs = [
 
 # The edges of the clock enables, from the pins: a channel's first sample swept across the
 # moment its enable write takes effect with every other channel off, the last channels disabled
-# and BIST started with updates in flight, and a table load from idle followed by enables. It
-# uses the kit's SRAM models, as the chip bench does.
+# and BIST started with updates in flight, a table load from idle followed by enables, and enable
+# writes placed 60 to 370 ns after the capture of a load's last word (channel 0 alone, then
+# channels 0 to 15), which must count no reject. It uses the kit's SRAM models, as the chip bench
+# does.
 [[extra_bench]]
 top = "edge_tb"
 files = ["build/eco/rev4/src/tb/edge_tb.sv"]
@@ -105,6 +107,19 @@ plusargs = [
   "+case=enable_edge",
   "+case=disable_bist",
   "+case=table_idle",
+  "+case=load_enable",
+  "+case=load_enable +enable_mask=ffff",
+]
+
+# The same bench at NUM_MULT = 8 (II = 6), with all 64 channels on and smp_clk 0.5% and 5% fast:
+# every sample without a record must be counted, and every record must come within 96 core cycles.
+[[extra_bench]]
+top = "edge_tb_mult8"
+files = ["build/eco/rev4/src/tb/edge_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+case=fast_clock +fast_percent=0.5",
+  "+case=fast_clock +fast_percent=5",
 ]
 
 # scan lock-up latches

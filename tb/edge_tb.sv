@@ -1,7 +1,9 @@
-// Chip testbench at the edges of the clock enables (+case=enable_edge, disable_bist or table_idle)
+// Chip testbench at the edges of the clock enables (+case=enable_edge, disable_bist, table_idle, load_enable or fast_clock)
 `timescale 1ns/1ps
 
-module edge_tb;
+module edge_tb #(
+  parameter int NUM_MULT = 6
+);
 
   localparam int CHANNELS = 64;
   localparam int TABLE_WORDS = 4096;
@@ -68,7 +70,9 @@ module edge_tb;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
 
-  sfm_chip dut (
+  sfm_chip #(
+    .NUM_MULT(NUM_MULT)
+  ) dut (
     .core_clk(core_clk),
     .rst_n(rst_n),
     .smp_clk(smp_clk),
@@ -92,6 +96,7 @@ module edge_tb;
   real core_period = 8.695;
   int errors = 0;
   int unsigned random_state = 32'h2545_F491;
+  real watchdog_limit = WATCHDOG;
 
   function automatic void fail(string text);
     errors++;
@@ -244,6 +249,8 @@ module edge_tb;
   longint sync_base_m = 0;
   int records = 0;
   int mod_sync_pulses = 0;
+  longint table_first_m = -1;
+  longint sweep_restart_m = -1;  // the converter starts a new sweep at this capture
 
   // samples placed by the runs: data, and what the port must do with them
   typedef enum int {KIND_NONE = 0, KIND_REQUIRED = 1, KIND_OPTIONAL = 2} kind_t;
@@ -276,6 +283,7 @@ module edge_tb;
 
   function automatic int channel_of(longint m);
     if (table_state != TABLE_IDLE) fail("bench: channel asked for during a table load");
+    if (sweep_restart_m > cap_n && m >= sweep_restart_m) return int'((m - sweep_restart_m) % CHANNELS);
     return int'((longint'(conv_channel) + m - cap_n - 1) % CHANNELS);
   endfunction
 
@@ -289,6 +297,10 @@ module edge_tb;
   function automatic void schedule(longint m, int channel, logic [15:0] word, int kind, logic [25:0] value, int id);
     if (m <= smp_rises) fail($sformatf("bench: sample %0d scheduled too late", m));
     if (channel_of(m) != channel) fail($sformatf("bench: sample %0d is channel %0d, not %0d", m, channel_of(m), channel));
+    place(m, channel, word, kind, value, id);
+  endfunction
+
+  function automatic void place(longint m, int channel, logic [15:0] word, int kind, logic [25:0] value, int id);
     sched_word[m] = word;
     sched_channel[m] = channel;
     sched_kind[m] = kind;
@@ -301,7 +313,9 @@ module edge_tb;
     if (table_state == TABLE_ARMED) begin
       table_state = TABLE_LOADING;
       table_word = 0;
+      table_first_m = m;
     end
+    if (m == sweep_restart_m && table_state == TABLE_IDLE) conv_channel = 0;
     bus_table = (table_state == TABLE_LOADING);
     if (bus_table) begin
       bus_frame = (table_word == 0);
@@ -979,17 +993,283 @@ module edge_tb;
     check_end_state(STATUS_TABLE_VALID);
   endtask
 
+  // streams with adaptive updates
+
+  localparam logic [15:0] COMMAND_CLEAR_DROPS = 16'h0004;
+  localparam logic [15:0] STATUS_ENGINE_BUSY = 16'h0008;
+  localparam logic [15:0] STATUS_DROP = 16'h0800;
+
+  // Samples from the fixed-theta vectors, whose records depend only on the update count. Each
+  // channel's next sample carries its next vector update, so a sample without a record is
+  // followed by the same update again.
+  int next_update [CHANNELS];
+  int last_id [CHANNELS];
+
+  task automatic clear_updates();
+    foreach (next_update[c]) begin
+      next_update[c] = 0;
+      last_id[c] = -1;
+    end
+  endtask
+
+  function automatic int window_kind(real at, real edge24, int kind_before, int kind_after);
+    if (at < edge24 - WINDOW) return kind_before;
+    if (at > edge24 + WINDOW) return kind_after;
+    return KIND_OPTIONAL;
+  endfunction
+
+  // Before the load has ended the sample is placed without the channel check.
+  function automatic void stream_sample(longint m, int channel, int kind, bit during_load);
+    int update;
+    if (last_id[channel] >= 0) begin
+      if (!outcome.exists(last_id[channel])) fail($sformatf("bench: outcome of channel %0d's last sample not known in time", channel));
+      else next_update[channel] += outcome[last_id[channel]];
+      last_id[channel] = -1;
+    end
+    update = next_update[channel];
+    if (update >= case_updates) begin
+      fail($sformatf("bench: channel %0d is past the %0d updates of the vectors", channel, case_updates));
+      update = case_updates - 1;
+    end
+    if (during_load) place(m, channel, vector_sample(channel, update), kind, vector_record(channel, update), int'(m));
+    else schedule(m, channel, vector_sample(channel, update), kind, vector_record(channel, update), int'(m));
+    if (kind != KIND_NONE) last_id[channel] = int'(m);
+  endfunction
+
+  // load_enable
+
+  // One load, with CHANNEL_ENABLE0 written as it ends: edge 24 comes offset ns after the capture
+  // of word 4095, so channel 0's sample after the load lies in the write's window. The channels
+  // of the mask then run three sweeps and are disabled, and no sample may be counted. With
+  // extra_frame the converter starts a new sweep at channel 40 of the third sweep, which must
+  // cost exactly one rejected sample.
+  task automatic load_enable_trial(int trial, real offset, logic [15:0] mask, bit extra_frame);
+    longint m_end;
+    longint m_base;
+    longint m_restart;
+    longint m_disable;
+    real enable_edge24;
+    int records_before;
+    logic [15:0] value;
+    logic [15:0] status;
+
+    clear_updates();
+    records_before = records;
+    // a trial starts clean, so that each one is judged alone
+    spi_write_irq(REG_STATUS, 16'h1F00, 0);
+    spi_write(REG_COMMAND, COMMAND_CLEAR_DROPS);
+    spi_write(REG_COMMAND, COMMAND_TABLE_LOAD);
+    expect_register(REG_STATUS, STATUS_TABLE_BUSY, STATUS_MASK);
+    table_state = TABLE_ARMED;
+    if (trial == 0) setup_writes(1'b1);
+    wait (table_state == TABLE_LOADING);
+    m_end = table_first_m + TABLE_WORDS - 1;
+    enable_edge24 = predict_rise(m_end) + offset;
+    m_restart = extra_frame ? m_end + 1 + 2 * CHANNELS + 40 : -1;
+    m_base = extra_frame ? m_restart : m_end + 1;
+    m_disable = m_base + 2 * CHANNELS + 44;
+    sweep_restart_m = m_restart;
+    for (int c = 0; c < 16; c++)
+      if (mask[c]) stream_sample(m_end + 1 + c, c, window_kind(predict_rise(m_end + 1 + c), enable_edge24, KIND_NONE, KIND_REQUIRED), 1'b1);
+
+    fork
+      begin
+        spi_write_at(enable_edge24, REG_CHANNEL_ENABLE0, mask);
+        spi_read(REG_CHANNEL_ENABLE0, value);
+        if (value !== mask)
+          fail($sformatf("bench: CHANNEL_ENABLE0 reads %h after a write of %h %0.1f ns after word 4095, so the trial tests nothing",
+                         value, mask, offset));
+        if (irq !== 1'b1) fail("irq not raised by TABLE_DONE");
+        spi_read(REG_STATUS, status);
+        if ((status & STATUS_MASK & ~STATUS_ENGINE_BUSY) !== (STATUS_TABLE_VALID | STATUS_TABLE_DONE))
+          fail($sformatf("STATUS %h after the load and the enable write, expected TABLE_VALID and TABLE_DONE", status));
+        expect_register(REG_DROP_COUNT, 16'h0000);
+        spi_write_irq(REG_STATUS, STATUS_TABLE_DONE, 0);
+        if (extra_frame) begin
+          expect_irq(2);
+          wait_until(predict_rise(m_restart + 20));
+          if (irq !== 1'b1) fail("irq not raised by the reject after the extra smp_frame");
+          expect_irq(1);
+          expect_register(REG_DROP_COUNT, 16'h0001);
+          expect_register(REG_STATUS, STATUS_TABLE_VALID | STATUS_DROP, STATUS_MASK & ~STATUS_ENGINE_BUSY);
+          spi_write_irq(REG_STATUS, STATUS_DROP, 0);
+          spi_write(REG_COMMAND, COMMAND_CLEAR_DROPS);
+          expect_register(REG_DROP_COUNT, 16'h0000);
+        end
+        spi_write_at(predict_rise(m_disable), REG_CHANNEL_ENABLE0, 16'h0000);
+      end
+      begin
+        // each sweep is placed once the last one's records are in
+        if (extra_frame) begin
+          for (int sweep = 1; sweep <= 2; sweep++) begin
+            wait_until(predict_rise(m_end + 1 + (sweep - 1) * CHANNELS + 40));
+            for (int c = 0; c < 16; c++)
+              if (mask[c]) stream_sample(m_end + 1 + sweep * CHANNELS + c, c, KIND_REQUIRED, 1'b0);
+          end
+          // the converter's new sweep: its channel 0 is rejected, the others follow as usual
+          wait_until(predict_rise(m_end + 1 + 2 * CHANNELS + 30));
+          for (int c = 0; c < 16; c++)
+            if (mask[c]) stream_sample(m_restart + c, c, (c == 0) ? KIND_NONE : KIND_REQUIRED, 1'b0);
+        end
+        for (int sweep = 1; sweep <= 3; sweep++) begin
+          wait_until(predict_rise(m_base + (sweep - 1) * CHANNELS + 40));
+          for (int c = 0; c < 16; c++)
+            if (mask[c]) stream_sample(m_base + sweep * CHANNELS + c, c, (sweep < 3) ? KIND_REQUIRED : KIND_NONE, 1'b0);
+        end
+      end
+    join
+    wait_until(predict_rise(m_base + 3 * CHANNELS + 16) + real'(RECORD_DEADLINE + 4) * core_period);
+    $display("load_enable trial %0d: enable mask %h with edge 24 %0.1f ns after word 4095%s, channel 0's first sample %s, %0d records",
+             trial, mask, offset, extra_frame ? string'(", extra smp_frame") : string'(""),
+             (outcome.exists(int'(m_end + 1)) && outcome[int'(m_end + 1)]) ? string'("with a record") : string'("without a record"),
+             records - records_before);
+    check_end_state(STATUS_TABLE_VALID);
+    sweep_restart_m = -1;
+  endtask
+
+
+  task automatic run_load_enable();
+    real offsets [9] = '{60.0, 62.7, 64.1, 91.0, 150.0, 230.0, 300.0, 370.0, 600.0};
+    logic [15:0] mask = 16'h0001;
+    if ($value$plusargs("enable_mask=%h", mask)) ;
+    if (mask == 16'h0000) fail("bench: +enable_mask is 0");
+    watchdog_limit = 4.0e6;
+    load_case("ppm");
+    power_up(0.43, 2);
+    expect_register(REG_ID, CHIP_ID);
+    spi_write_irq(REG_IRQ_ENABLE, IRQ_ALL, 0);
+    foreach (offsets[i]) load_enable_trial(i, offsets[i], mask, i == 8);
+  endtask
+
+  // fast_clock
+
+  // All 64 channels run, then smp_clk runs fast_percent fast for fast_sweeps sweeps and returns
+  // to core_clk / 8. Samples from the change until two sweeps after the return may go without a
+  // record, and each one that does must be counted in DROP_COUNT. The usual checks hold for the
+  // rest: every record within 96 core cycles, with the right channel and value.
+  localparam int LOOKAHEAD = 32;
+
+  bit streaming = 1'b0;
+  real enable_at [4] = '{1.0e18, 1.0e18, 1.0e18, 1.0e18};
+  real disable_at [4] = '{1.0e18, 1.0e18, 1.0e18, 1.0e18};
+  longint tolerant_from = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint tolerant_to = 64'h7FFF_FFFF_FFFF_FFFF;
+  int tolerant_ids [$];
+
+  // Each sample is placed LOOKAHEAD captures ahead, by which time the outcome of the channel's
+  // last sample is known.
+  task automatic stream_all();
+    longint m;
+    int channel;
+    int kind;
+    real at;
+    while (streaming) begin
+      @(captured);
+      m = cap_n + LOOKAHEAD;
+      channel = channel_of(m);
+      at = predict_rise(m);
+      kind = window_kind(at, enable_at[channel / 16], KIND_NONE, KIND_REQUIRED);
+      if (kind == KIND_REQUIRED) kind = window_kind(at, disable_at[channel / 16], KIND_REQUIRED, KIND_NONE);
+      if (kind == KIND_REQUIRED && m >= tolerant_from && m < tolerant_to) begin
+        kind = KIND_OPTIONAL;
+        tolerant_ids.push_back(int'(m));
+      end
+      stream_sample(m, channel, kind, 1'b0);
+    end
+  endtask
+
+  // A new smp_clk period from the edge after next, with the placed samples retimed
+  task automatic set_sample_period(real period);
+    smp_period = period;
+    foreach (sched_time[m]) sched_time[m] = predict_rise(m);
+  endtask
+
+  task automatic run_fast_clock();
+    real percent = 0.5;
+    int fast_sweeps = 20;
+    real start;
+    real first_time;
+    real last_time;
+    int missing;
+    int capacity;
+    int surplus;
+    int records_before;
+    logic [15:0] drops;
+    if ($value$plusargs("fast_percent=%f", percent)) ;
+    if ($value$plusargs("fast_sweeps=%d", fast_sweeps)) ;
+    load_case("ppm");
+    power_up(0.43, 2);
+    expect_register(REG_ID, CHIP_ID);
+    spi_write_irq(REG_IRQ_ENABLE, IRQ_ALL, 0);
+    table_load(1'b1);
+
+    // all channels on, the first write's edge 24 beyond the samples already placed
+    clear_updates();
+    streaming = 1'b1;
+    fork
+      stream_all();
+    join_none
+    start = $realtime + real'(LOOKAHEAD + 8) * smp_period;
+    for (int k = 0; k < 4; k++) enable_at[k] = start + real'(k) * WRITE_LENGTH;
+    for (int k = 0; k < 4; k++) spi_write_at(enable_at[k], REG_CHANNEL_ENABLE0 + 7'(k), 16'hFFFF);
+    wait_until(enable_at[3] + WINDOW + 2.0 * CHANNELS * smp_period);
+
+    // fast: the first sample that may be lost comes after the samples placed so far
+    records_before = records;
+    expect_irq(2);
+    tolerant_from = cap_n + LOOKAHEAD + 1;
+    while (cap_n < tolerant_from - 2) @(captured);
+    set_sample_period(8.0 * core_period / (1.0 + percent / 100.0));
+    first_time = predict_rise(tolerant_from);
+    $display("fast_clock: smp_clk %0.3f ns (%0.2f%% fast) from capture %0d", smp_period, percent, tolerant_from);
+    repeat (fast_sweeps * CHANNELS) @(captured);
+    set_sample_period(8.0 * core_period);
+    tolerant_to = cap_n + LOOKAHEAD + 1 + 2 * CHANNELS;
+    last_time = predict_rise(tolerant_to - 1);
+    $display("fast_clock: smp_clk back to %0.3f ns after capture %0d", smp_period, cap_n);
+    wait_until(last_time + 2.0 * CHANNELS * smp_period);
+
+    // all channels off, then the count of lost samples
+    start = $realtime + real'(LOOKAHEAD + 8) * smp_period;
+    for (int k = 0; k < 4; k++) disable_at[k] = start + real'(k) * WRITE_LENGTH;
+    for (int k = 0; k < 4; k++) spi_write_at(disable_at[k], REG_CHANNEL_ENABLE0 + 7'(k), 16'h0000);
+    wait_until(disable_at[3] + WINDOW + CHANNELS * smp_period);
+    streaming = 1'b0;
+    drain();
+    missing = 0;
+    foreach (tolerant_ids[i]) begin
+      if (!outcome.exists(tolerant_ids[i])) fail($sformatf("bench: no outcome for sample %0d", tolerant_ids[i]));
+      else if (outcome[tolerant_ids[i]] == 0) missing++;
+    end
+    // the result bus carries one record per 8 core cycles, and 96 cycles of latency hold 12 more
+    capacity = int'((last_time - first_time) / (8.0 * core_period)) + 1;
+    surplus = tolerant_ids.size() - capacity;
+    spi_read(REG_DROP_COUNT, drops);
+    $display("fast_clock: %0d samples from capture %0d to %0d, %0d slots of the result bus, %0d without a record, DROP_COUNT %0d",
+             tolerant_ids.size(), tolerant_from, tolerant_to - 1, capacity, missing, drops);
+    if (int'(drops) != missing) fail($sformatf("DROP_COUNT %0d, but %0d samples went without a record", drops, missing));
+    if (missing < surplus - 12)
+      fail($sformatf("%0d samples without a record, the result bus had room for all but %0d", missing, surplus));
+    expect_register(REG_STATUS, STATUS_TABLE_VALID | ((missing > 0) ? STATUS_DROP : 16'h0000), STATUS_MASK);
+    spi_write_irq(REG_STATUS, STATUS_DROP, 0);
+    spi_write(REG_COMMAND, COMMAND_CLEAR_DROPS);
+    check_end_state(STATUS_TABLE_VALID);
+    $display("fast_clock: %0d records from the change of smp_clk on", records - records_before);
+  endtask
+
   // ------------------------------------------------------------ main
 
   initial begin : main
     real period;
     if ($value$plusargs("case=%s", case_name)) ;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
-    $display("edge_tb: case %s, core_clk %0.3f ns", case_name, core_period);
+    $display("edge_tb: case %s, core_clk %0.3f ns, NUM_MULT %0d", case_name, core_period, NUM_MULT);
     case (case_name)
       "enable_edge": run_enable_edge();
       "disable_bist": run_disable_bist();
       "table_idle": run_table_idle();
+      "load_enable": run_load_enable();
+      "fast_clock": run_fast_clock();
       default: fail({"unknown case ", case_name});
     endcase
     finish();
@@ -997,7 +1277,8 @@ module edge_tb;
 
   initial begin : watchdog
     #(WATCHDOG);
-    fail($sformatf("watchdog: the run did not end within %0.1f ms", WATCHDOG / 1.0e6));
+    while ($realtime < watchdog_limit) #(watchdog_limit - $realtime);
+    fail($sformatf("watchdog: the run did not end within %0.1f ms", watchdog_limit / 1.0e6));
     finish();
   end
 
@@ -1018,4 +1299,11 @@ module edge_tb;
     end
   endtask
 
+endmodule
+
+// The same bench around the chip with eight multipliers (update interval 6)
+module edge_tb_mult8;
+  edge_tb #(
+    .NUM_MULT(8)
+  ) bench ();
 endmodule

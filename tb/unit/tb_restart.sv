@@ -182,7 +182,9 @@ module tb_restart;
     .host_ack(harm_ack), .rdata(harm_rdata),
     .bist_run(bist_run[8]), .bist_addr(bist_addr[7:0]), .bist_op(bist_op), .bist_fail(bist_fail[8]));
 
-  assign bist_fail[5:0] = '0;
+  // u_noise has no model here, so its fail flag is driven by the bench
+  logic noise_fail = 0;
+  assign bist_fail[5:0] = {noise_fail, 5'd0};
 
   task automatic check(input bit cond, input string what);
     if (!cond) begin
@@ -316,6 +318,7 @@ module tb_restart;
   // SPI frames placed so that their request edge (24 of a write, 8 of a read)
   // falls EDGE_DELAY after a rising core_clk edge
   int write_latency = -1;
+  int read_latency = -1;
 
   task automatic spi_frame_at_time(input real request_time, input bit read, input [6:0] addr,
                                    input [15:0] data, output [15:0] rdata);
@@ -385,6 +388,7 @@ module tb_restart;
   // Revision 1 has no such bit and must read 0 there.
   logic [15:0] enable_values [4] = '{16'hBEEF, 16'h1357, 16'hA5C3, 16'h8001};
   bit has_enable_ignored = 0;
+  int metal_revision = 0;
   int taken_count = 0;
 
   task automatic write_enables(input bit expect_taken, input string when, output string result);
@@ -508,6 +512,14 @@ module tb_restart;
     write_enables(1, "after a full load", enables);
   endtask
 
+  // Revision 3 clears TABLE_BUSY in A+1, a cycle before TABLE_VALID and TABLE_DONE show the end
+  // of the load (the gap that +end_sweep reads at the pins). From revision 4 on they change in
+  // one cycle.
+  function automatic int load_end(input int a_cycle);
+    if (metal_revision <= 3) return a_cycle + 1;
+    return done_rises.size() > 0 ? done_rises[0] : -1;
+  endfunction
+
   // One restart of a running load by TABLE_LOAD or BIST, with the host's view in the window and,
   // for TABLE_LOAD, after the new load. A command up to A meets TABLE_BUSY: TABLE_LOAD cancels
   // the load, and BIST is ignored. From A+1 on the load has finished first.
@@ -585,7 +597,7 @@ module tb_restart;
         check(irq_rises.size() == 2 && irq_rises[0] - a_cycle inside {[1:4]} && irq_rises[1] - new_ack inside {[1:4]},
               $sformatf("irq rose in %s, expected once after A and once after the new load",
                         cycles_text(irq_rises, a_cycle, "A")));
-        check(busy_falls.size() == 2 && busy_falls[0] == a_cycle + 1 && busy_falls[1] > new_ack,
+        check(busy_falls.size() == 2 && busy_falls[0] == load_end(a_cycle) && busy_falls[1] > new_ack,
               $sformatf("TABLE_BUSY fell in %s", cycles_text(busy_falls, a_cycle, "A")));
         foreach (valid_rises[i]) begin
           check(valid_rises[i] > new_ack || (valid_rises[i] > a_cycle && valid_rises[i] <= restart_at),
@@ -646,7 +658,7 @@ module tb_restart;
             $sformatf("TABLE_DONE set in %s", cycles_text(done_rises, a_cycle, "A")));
       check(irq_rises.size() == 1 && irq_rises[0] - a_cycle inside {[1:4]},
             $sformatf("irq rose in %s", cycles_text(irq_rises, a_cycle, "A")));
-      check(busy_falls.size() == 1 && busy_falls[0] == a_cycle + 1,
+      check(busy_falls.size() == 1 && busy_falls[0] == load_end(a_cycle),
             $sformatf("TABLE_BUSY fell in %s", cycles_text(busy_falls, a_cycle, "A")));
     end
 
@@ -662,6 +674,106 @@ module tb_restart;
                      cycles_text(earlier_than(busy_falls, new_ack), a_cycle, "A"),
                      window_enables, end_text,
                      errors > errors_before ? $sformatf("FAIL, %0d errors", errors - errors_before) : "pass");
+  endtask
+
+  // STATUS swept across the end of a load and of BIST (+end_sweep), one read per run. The read's
+  // edge 8 moves by one core cycle from run to run, so its sample cycle steps from E-3 to E+4,
+  // where E is the last cycle of the old state: A for a load, the last cycle of BIST_BUSY for BIST.
+  // Every read must return the state before or the state after, in that order.
+  int probe_cycle = -1;
+  logic [15:0] probe_status;
+  int bist_last_busy = -1;
+  int sweep_reads = 0;
+
+  always @(negedge clk) begin
+    if (cycle == probe_cycle) probe_status = dut.u_regs.status;
+    if (dut.u_regs.status[2]) bist_last_busy = cycle;
+  end
+
+  // DROP is masked: with no slot strobe here, samples pile up in the port after a load and overflow.
+  task automatic sweep_read(input int sample_cycle, output logic [15:0] data);
+    probe_cycle = sample_cycle;
+    spi_frame_at(sample_cycle - read_latency, 1, ADDR_STATUS, 16'd0, data);
+    check(data == probe_status, $sformatf("bench: STATUS read returned %04h, the register held %04h in its sample cycle",
+                                          data, probe_status));
+    data[11] = 1'b0;
+    sweep_reads++;
+  endtask
+
+  task automatic load_with_read(input int offset, output logic [15:0] data);
+    real capture_time;
+    start_load();
+    final_ack_cycle = -1;
+    fork
+      stream_table();
+      begin
+        @(stream_started);
+        capture_time = smp_rise(first_word_index + 4095);
+        ack_cycle = cycle_at(capture_time) + ack_delay;
+        sweep_read(ack_cycle + offset, data);
+      end
+    join
+    #(200.0);
+    check(final_ack_cycle == ack_cycle, $sformatf("final acknowledge in %s", ack_label(final_ack_cycle - ack_cycle)));
+  endtask
+
+  // BIST from idle, edge 24 of its command EDGE_DELAY after a core_clk edge
+  task automatic bist_with_read(input int last_busy, input int offset, output logic [15:0] data, output int length);
+    logic [15:0] unused;
+    int request_cycle;
+    spi_write(ADDR_STATUS, 16'h1F00);
+    request_cycle = cycle + 170;
+    spi_frame_at(request_cycle, 0, ADDR_COMMAND, BIST, unused);
+    if (last_busy >= 0) sweep_read(request_cycle + last_busy + offset, data);
+    wait (!dut.u_regs.status[2]);
+    #(200.0);
+    length = bist_last_busy - request_cycle;
+  endtask
+
+  function automatic string end_label(input string name, input int offset);
+    return {name, offset == 0 ? "" : signed_text(offset)};
+  endfunction
+
+  // reads in ascending order: each holds the old or the new state, and the state never goes back
+  task automatic judge_sweep(input string what, input string name, input logic [15:0] old_state, input logic [15:0] new_state,
+                             input logic [15:0] reads [8]);
+    int first_new = -1;
+    string text = "";
+    foreach (reads[i]) begin
+      text = {text, $sformatf(" %s=%04h", end_label(name, i - 3), reads[i])};
+      check(reads[i] == old_state || reads[i] == new_state,
+            $sformatf("%s: STATUS in %s reads %04h, expected %04h or %04h", what, end_label(name, i - 3), reads[i], old_state, new_state));
+      if (reads[i] == new_state && first_new < 0) first_new = i;
+      if (reads[i] == old_state && first_new >= 0)
+        check(0, $sformatf("%s: STATUS in %s reads %04h again after %04h", what, end_label(name, i - 3), old_state, new_state));
+    end
+    check(reads[0] == old_state && reads[7] == new_state, $sformatf("%s: the sweep does not span the end", what));
+    $display("  %s:%s", what, text);
+  endtask
+
+  task automatic end_sweep();
+    logic [15:0] reads [8];
+    logic [15:0] unused;
+    int length;
+    int bist_length;
+
+    $display("STATUS across the end of a load, edge 8 of the read moved by one core cycle per load");
+    for (int i = 0; i < 8; i++) load_with_read(i - 3, reads[i]);
+    judge_sweep("load end", "A", 16'h0002, 16'h0101, reads);
+
+    // The first BIST gives its length from the command's request edge to its last BIST_BUSY cycle.
+    bist_with_read(-1, 0, unused, bist_length);
+    $display("BIST_BUSY last in cycle %0d after the request edge of the command", bist_length);
+    for (int failing = 0; failing < 2; failing++) begin
+      noise_fail = failing == 1;
+      for (int i = 0; i < 8; i++) begin
+        bist_with_read(bist_length, i - 3, reads[i], length);
+        check(length == bist_length, $sformatf("BIST took %0d cycles, the first %0d", length, bist_length));
+      end
+      judge_sweep(noise_fail ? string'("BIST end, u_noise failing") : string'("BIST end"), "E", 16'h0004,
+                  noise_fail ? 16'h0600 : 16'h0200, reads);
+    end
+    noise_fail = 0;
   endtask
 
   // clock settings of the default run: three more phases, and a frequency off by 0.1% whose
@@ -705,6 +817,7 @@ module tb_restart;
 
     spi_read(ADDR_ID, data);
     has_enable_ignored = data[3:0] >= 4'd2;
+    metal_revision = data[3:0];
     $display("ID=%04h, metal revision %0d", data, data[3:0]);
     check(data[15:4] == 12'h5F3, "product code");
 
@@ -722,6 +835,20 @@ module tb_restart;
     end
     $display("request edge to write strobe: %0d cycles", write_latency);
 
+    // cycles from edge 8 of a read to the cycle whose register content it returns
+    begin
+      int request_cycle;
+      request_cycle = cycle + 170;
+      fork
+        spi_frame_at(request_cycle, 1, ADDR_ID, 16'd0, data);
+        begin
+          wait (dut.request_pending && dut.request_read);
+          read_latency = cycle - request_cycle;
+        end
+      join
+    end
+    $display("read edge 8 to register sample: %0d cycles", read_latency);
+
     // one clock setting from the plusargs, or the default list
     phase = setting_phase[0];
     ppm = 0.0;
@@ -734,7 +861,7 @@ module tb_restart;
       setting_ppm[0] = ppm;
       setting_wander[0] = wander;
     end
-    settings = chosen || $test$plusargs("sweep") ? 1 : 5;
+    settings = chosen || $test$plusargs("sweep") || $test$plusargs("end_sweep") ? 1 : 5;
     strict_busy = $test$plusargs("strict_busy");
 
     for (int setting = 0; setting < settings; setting++) begin
@@ -756,6 +883,15 @@ module tb_restart;
           $display("  edge 24 at %s ns: %s", signed_text(step), line);
         end
         by_time = 0;
+      end else if ($test$plusargs("end_sweep")) begin
+        end_sweep();
+        full_load();
+        foreach (commands[c]) begin
+          for (int offset = -1; offset <= 1; offset++) begin
+            run_case(commands[c], offset, landed, line);
+            $display("  RESULT %0d %s", setting, line);
+          end
+        end
       end else begin
         foreach (commands[c]) begin
           foreach (offsets[i]) begin
@@ -768,6 +904,10 @@ module tb_restart;
     end
 
     check(status_cycles > 0 && status_reads > 0, "the STATUS assertions did not run");
+    if ($test$plusargs("end_sweep")) begin
+      check(sweep_reads == 24, $sformatf("%0d STATUS reads across the ends, expected 24", sweep_reads));
+      $display("end sweep: %0d STATUS reads across the end of a load and of BIST", sweep_reads);
+    end
     if (errors > 0 || taken_count > 0) begin
       $error("FAIL tb_restart: %0d of %0d restarts failed, %0d enable writes taken under TABLE_BUSY or BIST_BUSY, TABLE_VALID with a busy bit in %0d spans, %0d errors",
              failed_count, restart_count, taken_count, overlap_spans, errors);
