@@ -8,14 +8,29 @@ config=${3:-signoff/sfm_chip.toml}
 simulator=${SIM_EXE:-poppy}
 mkdir -p "$work"
 
-# The runs are those of the bench's [[extra_bench]] entry in the sign-off configuration.
-python3 - "$config" > "$work/runs.txt" <<'EOF'
+# The runs and the bench files are those of the [[extra_bench]] entries of edge_tb and its
+# wrappers (edge_tb_mult8) in the sign-off configuration or a file it includes, so a revision's
+# configuration brings its patched bench. Each line of runs.txt is the top and its plusargs.
+python3 - "$config" "$work" <<'EOF'
 import sys, tomllib
-benches = tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", [])
-runs = [run for bench in benches if bench["top"] == "edge_tb" for run in bench["plusargs"]]
-if not runs:
-    sys.exit(f"edge bench: {sys.argv[1]} has no extra bench edge_tb")
-print("\n".join(runs))
+config, work = sys.argv[1:]
+
+# the configuration with its included files
+def extra_benches(path):
+    settings = tomllib.load(open(path, "rb"))
+    included = settings.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        yield from extra_benches(name)
+    yield from settings.get("extra_bench", [])
+
+benches = [bench for bench in extra_benches(config) if bench["top"].startswith("edge_tb")]
+if not any(bench["top"] == "edge_tb" for bench in benches):
+    sys.exit(f"edge bench: {config} has no extra bench edge_tb")
+files = {file for bench in benches for file in bench["files"]}
+if len(files) != 1:
+    sys.exit(f"edge bench: the edge bench entries of {config} name {len(files)} bench files, not one")
+open(f"{work}/runs.txt", "w").write("".join(f"{bench['top']} {run}\n" for bench in benches for run in bench["plusargs"]))
+open(f"{work}/bench.f", "w").write(files.pop() + "\n")
 EOF
 
 # The kit's SRAM models stand in for the macros, as in sign-off's bench check.
@@ -23,15 +38,17 @@ python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["fi
     | sed "s#^rtl/#$rtl/#" > "$work/rtl.f"
 while read -r source; do
     [ -f "$source" ] || { echo "edge bench: $source is missing"; exit 1; }
-done < "$work/rtl.f"
+done < <(cat "$work/rtl.f" "$work/bench.f")
 
 status=0
-while read -r -a plusargs; do
-    name=${plusargs[0]#+case=}
+while read -r -a words; do
+    top=${words[0]}
+    plusargs=("${words[@]:1}")
+    name=$(printf '%s' "${top#edge_tb} ${plusargs[*]}" | sed 's/+case=//; s/[+ =]/_/g; s/^_*//; s/__*/_/g')
     log=$work/edge_$name.log
     start=$SECONDS
-    if "$simulator" sim -f tb/kit_models.f -f "$work/rtl.f" tb/edge_tb.sv \
-            --top edge_tb -nospecify --threads 4 "${plusargs[@]}" > "$log" 2>&1 < /dev/null \
+    if "$simulator" sim -f tb/kit_models.f -f "$work/rtl.f" -f "$work/bench.f" \
+            --top "$top" -nospecify --threads "${SIM_THREADS:-4}" "${plusargs[@]}" > "$log" 2>&1 < /dev/null \
             && [ "$(grep -v warning "$log" | tail -1)" = "BENCH PASS" ]; then
         verdict=PASS
     else

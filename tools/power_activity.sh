@@ -53,7 +53,7 @@ for run in "$@"; do
     begin=$SECONDS
     "$simulator" sim -f tb/kit_models.f "$netlist" "$bench" tb/sram_access_counter.sv \
         --top sfm_chip_tb --top sram_access_counter -sdf "typ:sfm_chip_tb.dut=$work/registers.sdf" \
-        -initreg random:1 --threads 4 \
+        -initreg random:1 --threads "${SIM_THREADS:-4}" \
         "+test=$run" "+period_ns=$period" "+count_from_ns=$start_ns" "+count_to_ns=$end_ns" \
         --activity "$work/${run}_nets.saif" --activity-scope sfm_chip_tb.dut \
         --activity-from "${start_ns}000" -timeout "${end_ns}000" > "$log" 2>&1 || true
@@ -64,9 +64,38 @@ for run in "$@"; do
         echo "activity: the netlist run $run did not cover $start_ns to $end_ns ns, log in $log"
         exit 1
     fi
+
+    # testbench errors of the netlist run
+    # The testbench prints "ERROR at 1234.567 ns: text". Any other ERROR line, such as the
+    # simulator's own, fails the run. An error outside the window is listed and passes, because the
+    # figures take the window's activity alone and sign-off's gate-level check judges the netlist.
+    errors=$work/${run}_bench_errors.txt
+    stamped='^ERROR at [0-9]+([.][0-9]+)? ns: '
+    grep "^ERROR" "$log" > "$errors" || [ $? -eq 1 ]
+    counts=$(awk -v stamped="$stamped" -v start="$start_ns" -v end="$end_ns" '
+        $0 !~ stamped { unread++; next }
+        $3 + 0 >= start + 0 && $3 + 0 <= end + 0 { inside++; next }
+        { outside++ }
+        END { print inside + 0, outside + 0, unread + 0 }' "$errors")
+    read -r inside outside unread <<< "$counts"
+    if [ "$unread" -ne 0 ]; then
+        awk -v stamped="$stamped" '$0 !~ stamped && shown++ < 5' "$errors"
+        echo "activity: $unread error lines of the netlist run $run cannot be read, log in $log"
+        exit 1
+    fi
+    if [ "$inside" -ne 0 ]; then
+        awk -v start="$start_ns" -v end="$end_ns" '$3 + 0 >= start + 0 && $3 + 0 <= end + 0 && shown++ < 5' "$errors"
+        echo "activity: the netlist run $run printed $inside testbench errors in its window," \
+            "$start_ns to $end_ns ns, log in $log"
+        exit 1
+    fi
+    if [ "$outside" -ne 0 ]; then
+        awk 'shown++ < 5' "$errors"
+        echo "activity: the netlist run $run printed $outside testbench errors outside its window, in $errors"
+    fi
+
     python3 scripts/saif_pins.py "$netlist" "$work/${run}_nets.saif" "$work/$run.saif"
     grep "^SRAM " "$log" > "$work/${run}_sram_edges.txt" || true
-    grep "^ERROR" "$log" > "$work/${run}_bench_errors.txt" || true
     echo "activity: $run at $period ns from $start_ns to $end_ns ns in $((SECONDS - begin)) s," \
-        "$(wc -l < "$work/${run}_bench_errors.txt") testbench errors in the window"
+        "$outside testbench errors outside the window"
 done
