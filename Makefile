@@ -177,8 +177,8 @@ check-log: $(BUILD_DIR)/3_place.ok
 
 # Every grade's constraints, limits and sign-off settings against its core period, then the same
 # check on a copy of the constraints whose irq bound is left at the default grade, which must fail.
-GRADES = $(CORE_PERIOD_DEFAULT)=signoff/sfm_chip.limits.toml=signoff/sfm_chip.toml,signoff/sfm_chip_eco.toml,signoff/sfm_chip_rev3.toml \
-    $(GRADE_120_PERIOD)=signoff/sfm_chip_120.limits.toml=signoff/sfm_chip_rev3_120.toml
+GRADES = $(CORE_PERIOD_DEFAULT)=signoff/sfm_chip.limits.toml=signoff/sfm_chip.toml,signoff/sfm_chip_eco.toml,signoff/sfm_chip_rev3.toml,signoff/sfm_chip_rev4.toml \
+    $(GRADE_120_PERIOD)=signoff/sfm_chip_120.limits.toml=signoff/sfm_chip_rev3_120.toml,signoff/sfm_chip_rev4_120.toml
 GRADE_CHECK = $(PYTHON) scripts/check_grades.py --default $(CORE_PERIOD_DEFAULT) --design design.json $(GRADES:%=--grade %)
 STALE_BOUND_DIR = $(BUILD_DIR)/check_grades
 .PHONY: check-grades
@@ -200,28 +200,37 @@ equiv: $(BUILD_DIR)/3_place.ok
 early: $(BUILD_DIR)/3_place.ok
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out build/ci/early
 
-# RTL checks of every landing: lock, design, testbench and mutants
-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/ci/function
+# RTL checks of every landing on the revision that ships: lock, design, testbench, mutants and
+# coverage, with its patched sources and its own sign-off configuration
+function: $(SHIPPING)-sources
+	signoff run $($(SHIPPING)_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 
 # the test command of every landing
+# The three testbenches below run on the revision that ships, each from its patched copy.
+SHIPPING_SOURCES = $(call rev_sources,$(SHIPPING))
+
 # BIST against a stuck cell in one memory of each size, in four states
 .PHONY: bist-fault
-bist-fault:
-	$(BIST_FAULT) $(BUILD_DIR)/verify/bist_fault
+bist-fault: $(SHIPPING)-sources
+	$(BIST_FAULT) $(BUILD_DIR)/verify/$(SHIPPING)/bist_fault $(SHIPPING_SOURCES)/rtl $($(SHIPPING)_CONFIG)
 
 # the edges of the clock enables (enable write against a first sample, disable and BIST with
 # updates in flight, table load from idle)
 .PHONY: edge-bench
-edge-bench:
-	$(EDGE_BENCH) $(BUILD_DIR)/verify/edge_bench
+edge-bench: $(SHIPPING)-sources
+	$(EDGE_BENCH) $(BUILD_DIR)/verify/$(SHIPPING)/edge_bench $(SHIPPING_SOURCES)/rtl $($(SHIPPING)_CONFIG)
 
-# table loads restarted by TABLE_LOAD and BIST at their last word, on revision 3's RTL
-# Revisions 1 and 2 fail the same testbench (the table-restart erratum): restart-bench-rev1 and
-# restart-bench-rev2 keep those runs, outside CI.
-.PHONY: restart-bench restart-bench-rev1 restart-bench-rev2
-restart-bench: rev3-sources
-	RTL=build/eco/rev3/src/rtl BUILD_DIR=$(BUILD_DIR)/unit/rev3 tb/unit/run.sh restart
+# table loads restarted by TABLE_LOAD and BIST at their last word, then one STATUS read swept a
+# core cycle at a time across the end of a load and of BIST
+# Revisions 1 and 2 fail the restarts (the table-restart erratum) and revisions 1 to 3 the sweep:
+# restart-bench-rev1, restart-bench-rev2 and restart-sweep-rev3 keep those runs, outside CI.
+.PHONY: restart-bench restart-bench-rev1 restart-bench-rev2 restart-sweep-rev3
+restart-bench: $(SHIPPING)-sources
+	RTL=$(SHIPPING_SOURCES)/rtl BUILD_DIR=$(BUILD_DIR)/unit/$(SHIPPING) $(SHIPPING_SOURCES)/tb/unit/run.sh restart
+	RTL=$(SHIPPING_SOURCES)/rtl BUILD_DIR=$(BUILD_DIR)/unit/$(SHIPPING) $(SHIPPING_SOURCES)/tb/unit/run.sh restart +end_sweep
+
+restart-sweep-rev3: rev3-sources
+	RTL=build/eco/rev3/src/rtl BUILD_DIR=$(BUILD_DIR)/unit/rev3 tb/unit/run.sh restart +end_sweep
 
 restart-bench-rev1:
 	RTL=rtl BUILD_DIR=$(BUILD_DIR)/unit/rev1 tb/unit/run.sh restart

@@ -11,6 +11,7 @@ GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 IDLE_CELL_LIMIT = 0.15
 QUARTER_CORE_LIMIT = 0.40
 MIN_ANNOTATED = 0.95
+BENCH_ERROR = re.compile(r"^ERROR at (\d+(?:\.\d+)?) ns: ")
 
 
 class MissingFigure(Exception):
@@ -63,6 +64,21 @@ def read_window(path):
     if not start or not end:
         raise MissingFigure(f"no sustained window in {path}")
     return int(start.group(1)), int(end.group(1))
+
+
+def read_bench_errors(path, window):
+    """Testbench errors of a netlist run, as those inside its window and those outside it."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError:
+        raise MissingFigure(f"no testbench error list {path}")
+    inside, outside = [], []
+    for line in lines:
+        stamp = BENCH_ERROR.match(line)
+        if not stamp:
+            raise MissingFigure(f"cannot read the testbench error '{line}' in {path}")
+        (inside if window[0] <= float(stamp.group(1)) <= window[1] else outside).append(line)
+    return inside, outside
 
 
 def clock_energies(path):
@@ -156,6 +172,11 @@ def document_block(figures, checks, layout, parasitics, period):
         rows.append((run, f"{figure['registers']:.3f}", f"{figure['logic']:.3f}", f"{figure['clock_tree']:.3f}",
                      f"{figure['accesses']}"))
     lines += rst_table(rows) + [""]
+    outside = [f"{figures[run]['outside_errors']} in the {run} run" for run in RUNS if figures[run]["outside_errors"]]
+    if outside:
+        lines += textwrap.wrap("The netlist runs printed testbench errors outside their windows "
+                               f"({', '.join(outside)}), which the figures do not use.",
+                               79, break_on_hyphens=False) + [""]
     rows = [("Ratio", "Figure", "Limit", "Margin", "Result")]
     for name, ratio, limit, note in checks:
         rows.append((name + (" *" if note else ""), f"{ratio:.1%}", f"{limit:.0%} at most",
@@ -203,8 +224,14 @@ def main():
             figures[run]["annotated"] = annotated / pins
             if annotated / pins < MIN_ANNOTATED:
                 failures.append(f"{run}: activity on {annotated} of {pins} pins only")
-            errors_file = f"{args.dir}/{run}_bench_errors.txt"
-            figures[run]["bench_errors"] = sum(1 for _ in open(errors_file))
+            # An error outside the window is only listed, because the figures take the window's
+            # activity alone and sign-off's gate-level check judges the netlist.
+            inside, outside = read_bench_errors(f"{args.dir}/{run}_bench_errors.txt", figures[run]["window"])
+            figures[run]["bench_errors"] = len(inside)
+            figures[run]["outside_errors"] = len(outside)
+            if inside:
+                failures.append(f"{run}: the netlist run printed {len(inside)} testbench errors in its window, "
+                                f"the first '{inside[0]}'")
     except (MissingFigure, OSError) as problem:
         lines.append(f"POWER FAIL: {problem}")
         open(args.out, "w").write("\n".join(lines) + "\n")
@@ -247,10 +274,12 @@ def main():
     if args.parasitics == "estimated":
         lines.append("Every figure is an estimate: placed design, placement parasitics, ideal clocks.")
     for run in RUNS:
-        if figures[run]["bench_errors"]:
-            lines.append(f"The netlist run {run} printed {figures[run]['bench_errors']} testbench errors "
-                         f"in its window ({args.dir}/{run}_bench_errors.txt).")
-    if args.document:
+        if figures[run]["outside_errors"]:
+            lines.append(f"The netlist run {run} printed {figures[run]['outside_errors']} testbench errors "
+                         f"outside its window, which the figures do not use ({args.dir}/{run}_bench_errors.txt).")
+    if args.document and any(figures[run]["bench_errors"] for run in RUNS):
+        failures.append("document not written, since a netlist run failed in its window")
+    elif args.document:
         try:
             replace_block(args.document, args.block,
                           document_block(figures, checks, args.layout, args.parasitics, args.period))
