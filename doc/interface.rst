@@ -11,9 +11,9 @@ power-up it loads the model tables through the sample bus, writes each channel's
 noise settings, and then enables the channels it wants to track.
 
 Everything below is seen at the pins. How the chip does it is in the
-Prescott-SFM specification. This document describes metal revision 3 (ID
-0x5F33), the die that ships, and section `ID`_ lists how revisions 1 and 2
-differ from it. Revision 3 comes in two speed grades, 115 MHz and 120 MHz,
+Prescott-SFM specification. This document describes metal revision 4 (ID
+0x5F34), the die that ships, and section `ID`_ lists how revisions 1 to 3
+differ from it. Revision 4 comes in two speed grades, 115 MHz and 120 MHz,
 which differ only in their clocks (`Speed grades`_).
 
 
@@ -181,7 +181,7 @@ meets the latency bound and carries the right channel.
 Speed grades
 ============
 
-Both grades are the same die on the same masks, and ID reads 0x5F33 in both,
+Both grades are the same die on the same masks, and ID reads 0x5F34 in both,
 so the chip cannot tell which grade it runs at. The engine still takes one
 sample every 8 core cycles, and every bound that is counted in cycles holds at
 both grades. The port budgets in ns (30 ns on the sample bus, 14 ns on the
@@ -421,7 +421,7 @@ reset by ``rst_n``.
    * - 0x00
      - ID
      - RO
-     - 0x5F33
+     - 0x5F34
      - Product code and metal revision
    * - 0x01
      - COMMAND
@@ -544,7 +544,7 @@ ID
      - 0x5F3
    * - 3:0
      - Metal revision
-     - 3
+     - 4
 
 Each change made in metal and vias alone steps the metal revision by one, and
 the product code stays.
@@ -569,7 +569,17 @@ the product code stays.
      - 0x5F33
      - Revision 2 with the table-restart erratum fixed. A load cancelled by a
        restart sets neither TABLE_VALID nor TABLE_DONE, so TABLE_VALID is
-       never 1 while TABLE_BUSY or BIST_BUSY is set (`COMMAND`_)
+       never 1 while TABLE_BUSY or BIST_BUSY is set (`COMMAND`_). STATUS
+       reads 0x0000 for one core cycle at the end of a load (between 0x0002
+       and 0x0101) and of BIST (between 0x0004 and 0x0200 or 0x0600). The
+       first sample after a load can be rejected and counted when its
+       channel is enabled as the load ends.
+   * - 4
+     - 0x5F34
+     - Revision 3 with those two faults fixed. A busy bit reads 1 until its
+       load or BIST shows its end in the same read (`STATUS`_), and the first
+       sample offered after a load is never rejected (`Dropped and rejected
+       samples`_)
 
 COMMAND
 -------
@@ -598,9 +608,9 @@ TABLE_BUSY or BIST_BUSY is set.
 
 A command that meets the end of a load acts by the core cycle in which its
 write takes effect. Let A be the core cycle in which the memory takes word
-4095 of the running load. On revision 3 the outcomes are these:
+4095 of the running load. On revision 4 the outcomes are these:
 
-.. list-table:: Commands at the end of a load, revision 3
+.. list-table:: Commands at the end of a load, revision 4
    :header-rows: 1
    :widths: 26 74
 
@@ -610,8 +620,7 @@ write takes effect. Let A be the core cycle in which the memory takes word
      - The running load is cancelled. TABLE_VALID stays 0 and the cancelled
        load does not set TABLE_DONE. TABLE_BUSY stays 1 until the new load
        ends, which sets TABLE_DONE and raises ``irq`` when IRQ_ENABLE bit 8
-       is set. For a write in A, TABLE_BUSY is 0 in the single core cycle
-       A+1, which no STATUS read can see (`SPI`_).
+       is set. For a write in A, TABLE_BUSY reads 1 throughout.
    * - TABLE_LOAD in A+1 or later
      - The running load has finished and sets TABLE_DONE. The new load then
        clears TABLE_VALID.
@@ -622,8 +631,9 @@ write takes effect. Let A be the core cycle in which the memory takes word
        TABLE_VALID. In A+1 its clear takes precedence over the completion,
        so TABLE_VALID stays 0.
 
-Revisions 1 and 2 differ only for a TABLE_LOAD in A-1 or A, as given under
-`Known erratum`_.
+Revisions 1 and 2 differ for a TABLE_LOAD in A-1 or A, as given under
+`Known erratum`_. On revisions 1 to 3 TABLE_BUSY reads 0 in A+1 for a write in
+A, and a read in A+1 that meets no restart sees neither the load nor its end.
 
 STATUS
 ------
@@ -675,11 +685,15 @@ STATUS
      - At least one CHANNEL_ENABLE write was ignored
 
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. An event in the
-same cycle as the clear sets the bit again. ENABLE_IGNORED is set and cleared
+same cycle as the clear sets the bit again. The end of a load or of BIST is one
+change in STATUS: a read sees TABLE_BUSY (BIST_BUSY) still at 1, or the bit at
+0 together with TABLE_VALID and TABLE_DONE (BIST_DONE, and BIST_FAIL when a
+memory failed), so a host that polls until the busy bit reads 0 can take its
+verdict from the same read. ENABLE_IGNORED is set and cleared
 by host writes alone, and the core applies one host write at a time, so its
 set and its clear never coincide.
 
-On revision 3 TABLE_VALID is never 1 while TABLE_BUSY or BIST_BUSY is set,
+From revision 3 on TABLE_VALID is never 1 while TABLE_BUSY or BIST_BUSY is set,
 and TABLE_DONE is set only by a load that runs to its end. An enable write is
 then ignored exactly when TABLE_VALID is 0, which is the condition that sets
 ENABLE_IGNORED, so every ignored write is flagged. On revisions 1 and 2 a
@@ -850,12 +864,12 @@ together for the whole of the new load. CHANNEL_ENABLE writes are then taken
 instead of ignored, ENABLE_IGNORED (revision 2) does not flag them, and the
 TABLE_DONE interrupt comes about 285 µs before the new load ends. A restart at
 a random time during a load hits the window about 6 × 10\ :sup:`-5` of the
-time. Revision 3 fixes the erratum.
+time. Revision 3 and later fix the erratum.
 
 On revisions 1 and 2 the host must treat a load as finished only when STATUS
 shows TABLE_VALID at 1 with TABLE_BUSY at 0, and write the channel enables
 only then. TABLE_DONE alone is not enough, because in the window it comes from
-the load that was cut short. The rule holds on revision 3 too, so a host that
+the load that was cut short. The rule holds on later revisions too, so a host that
 may meet either revision can keep it. The cycle window and the simulation are
 in the run record "Table load restarted at its last word".
 
@@ -940,6 +954,14 @@ rejected. It only moves the engine on to the channel after it. This happens
 only after a drop, a missing sample, an extra ``smp_frame`` or a clock outside
 the stated condition. After a reject the engine expects the channel that
 follows the rejected one.
+
+The first sample offered after a table load is never rejected. The load holds
+the offers while the channel count runs on, so that sample is seldom the
+channel that the engine has prepared. If it is not, it is consumed with no
+record and not counted, as a disabled channel's sample is, and the engine
+expects the channel after it. A channel enabled as a load ends may therefore
+miss its first record, which lies in the 600 ns window of the enable write
+(`Requests that meet`_).
 
 A dropped or rejected sample sends no record and changes no channel state. It
 adds one to DROP_COUNT and sets DROP, which raises ``irq`` when IRQ_ENABLE bit
@@ -1146,5 +1168,6 @@ that the layout writes with the delivered netlist. A full load or unload
 takes as many shift cycles as the longest chain, 578 in the netlist above.
 
 The two registers that revision 2 adds, ENABLE_IGNORED and IRQ_ENABLE bit 12,
-are plain spare flops in no chain, and revision 3 adds no register, so the
-chains and their lengths are those of revision 1 on every revision.
+are plain spare flops in no chain, as is the one that revision 4 adds to the
+update sequencer. Revision 3 adds no register, so the chains and their lengths
+are those of revision 1 on every revision.
