@@ -218,7 +218,7 @@ bist-fault: $(SHIPPING)-sources
 # updates in flight, table load from idle)
 .PHONY: edge-bench
 edge-bench: $(SHIPPING)-sources
-	$(EDGE_BENCH) $(BUILD_DIR)/verify/$(SHIPPING)/edge_bench $(SHIPPING_SOURCES)/rtl $($(SHIPPING)_CONFIG)
+	$(EDGE_BENCH) $(BUILD_DIR)/verify/$(SHIPPING)/edge_bench $(SHIPPING_SOURCES)/rtl $($(SHIPPING)_CONFIG) tb/edge_tb_mult8.runs
 
 # table loads restarted by TABLE_LOAD and BIST at their last word, then one STATUS read swept a
 # core cycle at a time across the end of a load and of BIST

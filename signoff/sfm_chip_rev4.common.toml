@@ -111,16 +111,9 @@ plusargs = [
   "+case=load_enable +enable_mask=ffff",
 ]
 
-# The same bench at NUM_MULT = 8 (II = 6), with all 64 channels on and smp_clk 0.5% and 5% fast:
-# every sample without a record must be counted, and every record must come within 96 core cycles.
-[[extra_bench]]
-top = "edge_tb_mult8"
-files = ["build/eco/rev4/src/tb/edge_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+case=fast_clock +fast_percent=0.5",
-  "+case=fast_clock +fast_percent=5",
-]
+# The edge bench also runs at NUM_MULT = 8 (edge_tb_mult8 in tb/edge_tb_mult8.runs), in the
+# simulator alone, through make edge-bench: sign-off builds its mutant and gate models of sfm_chip
+# at the design's NUM_MULT = 6, with no parameter to set.
 
 # scan lock-up latches
 [[allow]]

@@ -70,9 +70,9 @@ module edge_tb #(
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
 
-  sfm_chip #(
-    .NUM_MULT(NUM_MULT)
-  ) dut (
+  // The chip is instantiated without a parameter, because sign-off's mutant and gate models of
+  // sfm_chip have none. tb/edge_tb_mult8.sv sets NUM_MULT on it by defparam.
+  sfm_chip dut (
     .core_clk(core_clk),
     .rst_n(rst_n),
     .smp_clk(smp_clk),
@@ -1299,11 +1299,4 @@ module edge_tb #(
     end
   endtask
 
-endmodule
-
-// The same bench around the chip with eight multipliers (update interval 6)
-module edge_tb_mult8;
-  edge_tb #(
-    .NUM_MULT(8)
-  ) bench ();
 endmodule
