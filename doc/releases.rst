@@ -2,7 +2,7 @@
 Releases
 ========
 
-sfm_chip ships as metal revision 3 (ID 0x5F33), a change in metal and vias
+sfm_chip ships as metal revision 4 (ID 0x5F34), a change in metal and vias
 alone on the base layers of release 1.3. Each release is one commit, and its
 sign-off runs are ``make signoff`` on a fresh clone of that commit. The run
 table and the run records named below are in ``runs/``. The newest release
@@ -12,36 +12,63 @@ comes first.
 Release 1.5 (in preparation)
 ============================
 
-Release 1.5 adds a 120 MHz speed grade of metal revision 3 (ID 0x5F33) beside
-the 115 MHz grade of release 1.4. The die, its masks and its layout are those
-of release 1.4, and only the clocks change (``core_clk`` 8.333 ns instead of
-8.695 ns). The Prescott-SFM specification (section Speed grades) gives the
-reasoning, and the Prescott-SFM interface gives the pin figures of each grade.
+Release 1.5 will ship metal revision 4 (ID 0x5F34) at 115 MHz and at 120 MHz.
+It has no commit and no release run yet.
 
-What changed:
+Revision 4 mends three faults found at the pins of revision 3 (record
+"Metal revision 4: three faults at the pins, on spare cells"):
+
+* The first sample offered after a table load is never rejected. A channel
+  enabled as a load ends could have that sample rejected and counted in
+  DROP_COUNT, with DROP and ``irq``, although the clocks met their condition.
+* The end of a table load or of BIST is one change in STATUS. Revision 3 read
+  0x0000 for one core cycle between 0x0002 and 0x0101 (load) or 0x0004 and
+  0x0200 or 0x0600 (BIST).
+* At NUM_MULT = 8 the sequencer withholds one slot strobe where two records
+  would share a result bus load, so a fast sample clock costs counted drops
+  instead of late records and a record queue overflow. This is an RTL change
+  with no effect on the NUM_MULT = 6 netlist.
+
+``eco/rev4/changes.txt`` builds the first two from island ``spare_6_2`` (one
+spare flop and seven gates), moves three base input pins and steps the
+revision bits, in 65 edits touching 27 nets, on revision 3's final layout. The
+new tests are ``edge_tb +case=load_enable``, ``tb_restart +end_sweep`` and
+``edge_tb_mult8 +case=fast_clock``, each failing on revision 3 and passing on
+revision 4. CI now runs the sign-off command's lock, design, bench, mutants
+and coverage checks, and the BIST fault, edge and restart benches, on the
+revision that ships, and the power runs fail on a testbench error in their
+window.
+
+rev4-2, the whole sign-off of revision 4 at 115 MHz on the build of commit
+25a53d7, passed the 28 checks that had reported when this text was written,
+with func setup +0.618 ns, hold +0.099 ns, shift setup +0.419 ns, the SPI
+read crossing +0.811 ns, a static drop of 3.01 mV, latency 82 and 67 cycles,
+8.00 cycles per update, coverage 99.2% of lines and 97.9% of branches and
+mutants 27 of 30 and 17 of 20 by the chip testbench alone; its rtl check was
+still running. The record is ``runs/metal-revision-4.rst``.
+
+The 120 MHz grade of the same masks came with this release's preparation:
 
 * The functional constraints write every clock and bound from one core
   period, ``CORE_PERIOD_NS`` (8.695 ns by default). The design description of
   the 120 MHz run, the power runs and the hand-off read-back's test board
   take the same period, and ``make check-grades`` in CI holds each grade's
   bounds, limits and configurations to it.
-* ``signoff/sfm_chip_rev3_120.toml`` signs off revision 3 at 120 MHz with the
-  grade's locked limits, and ``make signoff`` signs off revision 3 at both
+* ``signoff/sfm_chip_rev4_120.toml`` (and revision 3's
+  ``signoff/sfm_chip_rev3_120.toml``) sign off at 120 MHz with the grade's
+  locked limits, and ``make signoff`` signs off the shipping revision at both
   grades. The base's own sign-off is ``make signoff-base``, with signoff-9 as
   its record.
 * The metal ECO stage times each change at both periods, the hand-off holds
   one functional SDC per grade, and the power page gives both grades.
 
-A clean build of commit 4e62a17 gave the final DEFs of the base, revision 2
-and revision 3 byte for byte as in release 1.4. rev3-120-1, the sign-off run
-of revision 3 at 8.333 ns (with ``--record``), passed 26 checks with func
-setup +0.256 ns, the SPI read crossing +0.464 ns, hold +0.099 ns and a static
-drop of 3.14 mV. It failed bench, gatesim, coverage and mutants on one
-testbench run, the resets run, whose fixed-rate SPI writes outlast the
-shorter table load below 8.515 ns. Those four items stand in
-``signoff/pending``, and 117.4 MHz is the highest core clock at which every
-check that was run passes. ``runs/grade-120.rst`` holds the record. The
-release has no commit and no release run yet.
+At 120 MHz the chip testbench's resets run fails, because its fixed-rate SPI
+writes outlast the shorter table load below 8.515 ns: rev3-120-1 (revision 3)
+passed 26 checks and failed bench, gatesim, coverage and mutants on that run,
+and rev4-120-1 (revision 4) reported the same for the 17 checks it finished
+before it was stopped. Those items stand in ``signoff/pending``, and 117.4 MHz
+is the highest core clock at which every check that was run passes on
+revision 3. ``runs/grade-120.rst`` holds the record of the grade.
 
 
 Release 1.4

@@ -44,6 +44,11 @@ revision 3 of f1da0a5, rev3-2           GDS            +0.618    0        +0.099
 clean checkout of 4e62a17, 115 MHz      GDS            n/a       n/a      n/a              0           0     964,439      grade-120
 revision 3 at 120 MHz, rev3-120-1       GDS            +0.256    0        +0.099           0           0     964,439      grade-120
 revision 3 of 849e1c6, rev3-3           GDS            +0.618    0        +0.099           0           0     964,439      grade-120
+revision 4 on spare_5_1, trial          6_final        n/a       n/a      n/a              0           0     964,439      metal-revision-4
+revision 4 on spare_6_2                 6_final        +0.549    0        +0.100           0           0     964,439      metal-revision-4
+same, partial sign-off rev4-p1          GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-4
+revision 4 at 120 MHz, rev4-120-1       GDS            +0.256    0        +0.099           0           0     964,439      metal-revision-4
+revision 4 of 25a53d7, rev4-2           GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-4
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
@@ -108,3 +113,9 @@ from one core period, with no sign-off run, and every final DEF equals release 1
 is the sign-off run of revision 3's layout at 120 MHz, and probe-8515 and probe-8515-cm ran the
 bench, coverage and mutant checks alone at 8.515 ns, the highest core clock at which the
 testbench's resets run passes (record "120 MHz grade of metal revision 3").
+
+The first revision 4 row is the trial on island ``spare_5_1``, whose wires to the north went
+round memory st1 (record "Metal revision 4: three faults at the pins, on spare cells"); only its
+acceptance report was read, so it has no WNS. The second row's figures are the ECO stage's own
+extraction, and rev4-p1, rev4-120-1 (timing files of a run stopped in its rtl check) and rev4-2
+give sign-off's.

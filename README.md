@@ -11,7 +11,7 @@ speed grade (15.0 M updates/s, 234.4 kS/s per head). The die holds about
 
 ![Layout of sfm_chip](doc/layout.png)
 
-`make ship-layout-picture` draws it from the final DEF of metal revision 3:
+`make ship-layout-picture` draws it from the final DEF of metal revision 4:
 standard cells in green (clock buffers and gates in orange), the 49 spare
 islands in purple with the spares that metal revisions used in red, the nine
 SRAMs in blue, the pad ring in pink and the fuse keep-out hatched.
@@ -26,93 +26,114 @@ and the runs are in [runs/](runs/README.rst).
 
 ## Targets
 
-Both grades are metal revision 3 (ID 0x5F33) on the same masks. The run
-column names the runs of release 1.4 at 115 MHz, and the release bars and
-revision 2's figures are in doc/releases.rst.
+Both grades are metal revision 4 (ID 0x5F34) on the same masks. The figures
+come from the runs named in each column, on the build of commit 25a53d7 (final
+DEF 234623c0), and the release bars and earlier revisions' figures are in
+doc/releases.rst.
 
-| Target (specification) | 115 MHz (release 1.4) | Run | 120 MHz (release 1.5) |
+| Target (specification) | 115 MHz | Run | 120 MHz |
 |---|---|---|---|
-| SIGNOFF PASS with the locked limits and testbenches | SIGNOFF PASS, 31 checks, frozen included | rev3-2 | not met: 26 checks pass and bench, gatesim, coverage and mutants fail on the testbench's resets run (rev3-120-1, in `signoff/pending`). Highest passing core clock 117.4 MHz (8.515 ns) |
-| Core clock of the grade (8.695 ns, 8.333 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV | func setup WNS +0.618 ns, TNS 0. Worst `request_addr` to `spi_read_data` endpoint +0.826 ns | rev3-2 | +0.256 ns, TNS 0, and +0.464 ns (rev3-120-1) |
-| Hold at slow and fast, uncertainty 0.05 ns | func hold WNS +0.099 ns at the fast corner | rev3-2 | +0.099 ns (rev3-120-1) |
-| Scan shift at 25 MHz in both grades | +0.423 ns, at an island reset buffer's unloaded output | rev3-2 | +0.423 ns (rev3-120-1) |
-| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner | rev3-2 | met (rev3-120-1); result words valid 15.565 ns before the rising edge at slow (read-back) |
-| Utilization 52% at RTL freeze, core 1.3 times taller than wide | core 1456.80 x 1893.78 um, die 2217 x 2654 um (5,883,918 um2) | rev3-2, floorplan check | as 115 MHz (same masks) |
-| Static IR drop at most 2% per rail at 1.25 times full load | 3.01 mV (0.25%) on VDD and 2.70 mV on VSS at full load, fed at the twelve core supply pads | rev3-2 ir check | 3.14 mV (0.26%) and 2.82 mV (rev3-120-1) |
-| Idle standard-cell power at most 15% of full load | 7.8% (2.829 of 36.156 mW) | power script on revision 3's layout in the release run | 7.8% (2.946 of 37.723 mW), `make rev3-power-120` |
-| Quarter-load core power at most 40% of full load | 35.3%, an estimate (typical-only SRAM energy) | power script on revision 3's layout in the release run | 35.3%, an estimate, `make rev3-power-120` |
-| Full-load cell power, no specification target | 36.156 mW | power script on revision 3's layout in the release run | 37.723 mW, `make rev3-power-120` |
-| At most 96 core cycles from sample capture to result | 82 worst over all testbench runs, 67 at full load | rev3-2 bench check | 82 and 67 (rev3-120-1), with the resets run failing |
-| One update every 8 cycles (14.375 or 15.0 M updates/s) | 8.00 cycles per update at full load | rev3-2 bench check and goals | 8.00 (rev3-120-1 goals) |
-| Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes | rev3-2 | as 115 MHz (same masks) |
-| Metal-only change with the base layers of release 1.3 kept | frozen check against the base's final database: 0 cells added, removed, resized or moved, 48 nets rerouted (goal at most 61). Cont and TopVia1 to TopMetal2, pins, pin order and outline kept | rev3-2 | as 115 MHz (same masks) |
-| Masks stated | 9 masks differ from revision 2: Metal1 to Metal5 and Via1 to Via4. Activ, GatPoly, Cont and the layers above Metal5 equal the base's | `make rev3-masks` on the release build | as 115 MHz (same masks) |
-| Fuse keep-out in the north-east corner, one sixth of each side | 242.8 x 315.6 um, blocked for placement and Metal1 to Metal5 | floorplan check on revision 3 | as 115 MHz (same masks) |
-| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included, 0 violations. LVS 27 of 27 (152,017 instances, 53,336 nets) | rev3-2 | as 115 MHz (same masks) |
-| Coverage of 90% of lines and branches, mutants 26 of 30 and control 14 of 20 | chip testbench alone 99.178% of lines (965 of 973) and 97.878% of branches (369 of 377), 99.383% and 98.143% with all testbenches (rev3-1). Mutants 27 of 30 and control 17 of 20 by the chip testbench alone (19 of 20 with all, rev3-1) | rev3-2 | not met: the resets run fails at 8.333 ns, so no coverage or mutants were measured (rev3-120-1). At 8.515 ns as at 115 MHz (probe-8515-cm) |
-| 16 scan chains, four-state reset | shift through all 16 chains and capture pass on revision 3, four-state reset passes on its patched RTL, its synthesis and its final netlist | project scripts on revision 3 in the release run | as 115 MHz (shift constraints and netlist unchanged) |
-| Cells, planned about 31,000 | 37,786 at synthesis of revision 3's RTL, 52,733 in the final layout with 1,078 spares | synthesis, final stage | as 115 MHz (same masks) |
+| SIGNOFF PASS with the locked limits and testbenches | 28 of 31 checks passed in rev4-2, frozen, bench, gatesim, coverage, mutants, DRC and LVS included; its rtl check (netlist against RTL) had not ended when this commit was made, and goals and the record follow it | rev4-2 | not met: bench, gatesim and mutants fail on the chip testbench's resets run, as on revision 3 (rev4-120-1, stopped in its rtl check after 17 checks had reported; the four rows in `signoff/pending`). Highest passing core clock 117.4 MHz (8.515 ns), measured on revision 3 |
+| Core clock of the grade (8.695 ns, 8.333 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV | func setup WNS +0.618 ns, TNS 0. Worst `request_addr` to `spi_read_data` endpoint +0.811 ns | rev4-2 | +0.256 ns and +0.449 ns (timing files of rev4-120-1) |
+| Hold at slow and fast, uncertainty 0.05 ns | func hold WNS +0.099 ns at the fast corner | rev4-2 | +0.099 ns (rev4-120-1 timing files) |
+| Scan shift at 25 MHz in both grades | +0.419 ns, at an island reset buffer's unloaded output | rev4-2 | +0.419 ns (rev4-120-1 timing files) |
+| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner | rev4-2 | result words valid not read back on revision 4 (15.565 ns on revision 3) ns before the rising edge at slow (read-back) |
+| Utilization 52% at RTL freeze, core 1.3 times taller than wide | core 1456.80 x 1893.78 um, die 2217 x 2654 um (5,883,918 um2) | rev4-2, floorplan check | as 115 MHz (same masks) |
+| Static IR drop at most 2% per rail at 1.25 times full load | 3.01 mV (0.25%) on VDD and 2.70 mV on VSS at full load, fed at the twelve core supply pads | rev4-2 ir check | passed (rev4-120-1 ir check) |
+| Idle standard-cell power at most 15% of full load | 7.8% (2.835 of 36.164 mW) | `make scripts-rev4` (power) | 7.8% (2.953 of 37.731 mW), `make rev4-power-120` |
+| Quarter-load core power at most 40% of full load | 35.3%, an estimate (typical-only SRAM energy) | `make scripts-rev4` (power) | 35.3%, an estimate, `make rev4-power-120` |
+| Full-load cell power, no specification target | 36.164 mW | `make scripts-rev4` (power) | 37.731 mW, `make rev4-power-120` |
+| At most 96 core cycles from sample capture to result | 82 worst over all testbench runs (clocks run), 67 at full load | rev4-2 bench check | 16 of 17 bench runs pass (rev4-120-1) |
+| One update every 8 cycles (14.375 or 15.0 M updates/s) | 8.00 cycles per update at full load | rev4-2 bench check and goals | as 115 MHz (cycle counts) |
+| Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes | rev4-2 | as 115 MHz (same masks) |
+| Metal-only change with the base layers of release 1.3 kept | frozen check against the base's final database: 0 cells added, removed, resized or moved, 67 nets rerouted (goal at most 87). Cont and TopVia1 to TopMetal2, pins, pin order and outline kept | rev4-2 | frozen check passed (rev4-120-1) |
+| Masks stated | 9 masks differ from revision 3: Metal1 to Metal5 and Via1 to Via4. Activ, GatPoly, Cont and the layers above Metal5 equal the base's | `make rev4-masks` | as 115 MHz (same masks) |
+| Fuse keep-out in the north-east corner, one sixth of each side | 242.8 x 315.6 um, blocked for placement and Metal1 to Metal5 | floorplan check on revision 4 | as 115 MHz (same masks) |
+| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included, 0 violations. LVS 27 of 27 | rev4-2 | DRC and LVS passed (rev4-120-1) |
+| Coverage of 90% of lines and branches, mutants 26 of 30 and control 14 of 20 | chip testbench alone 99.2% of lines and 97.9% of branches. Mutants 27 of 30 and control 17 of 20 by the chip testbench alone (19 of 20 with all testbenches) | rev4-2 | not measured: the resets run fails at 8.333 ns |
+| 16 scan chains, four-state reset | shift through all 16 chains and capture pass on revision 4, four-state reset passes on its patched RTL, its synthesis and its final netlist | `make scripts-rev4` | as 115 MHz (shift constraints and netlist unchanged) |
+| Cells, planned about 31,000 | 37,698 at synthesis of revision 4's RTL, 52,733 in the final layout with 1,078 spares | synthesis, final stage | as 115 MHz (same masks) |
 
 ## Status
 
-Release 1.4 is commit f1da0a5, the last signed-off release, and ships metal
-revision 3 at 115 MHz. One `make signoff SIGNOFF_FLAGS=--release` on a fresh
-clone of it printed **SIGNOFF PASS** for the base (signoff-9, 30 checks
-passed) and for revision 3 (rev3-2, 31 checks passed, frozen included), and
-`make rev3-handoff-check` read every hand-off view of revision 3 back (86
-checks passed). `runs/release-1.4.rst` holds the release record.
+Release 1.4 is commit f1da0a5, the last release, and shipped metal revision 3
+at 115 MHz. Revision 4 now ships. It mends three faults that were found at the
+pins of revision 3: a channel enabled as a table load ends could have its
+first sample rejected and counted, STATUS read 0x0000 for one core cycle at
+the end of a load and of BIST, and at NUM_MULT = 8 a slightly fast sample
+clock made records late and overflowed the record queue. The first two are
+mended in metal and vias on revision 3's layout, from spare island
+`spare_6_2`; the third is an RTL change that leaves the NUM_MULT = 6 netlist
+byte for byte as it was. `runs/metal-revision-4.rst` holds the record.
 
-Release 1.5, in preparation, adds the 120 MHz grade of the same die on the
-same masks. The 115 MHz figures above are release 1.4's, and a clean build of
-commit 4e62a17 gave every release 1.4 DEF byte for byte. The 120 MHz figures
-come from rev3-120-1, the sign-off run of revision 3's layout at 8.333 ns on
-the working build of commit 4e62a17 (final DEF 0cacc607), from the power
-script at 8.333 ns and from the hand-off read-back at both grades (87 checks
-passed at each). That run fails on one testbench run, so the 120 MHz grade is
-not signed off. The release run of release 1.5 has not been made.
-`runs/grade-120.rst` holds the record.
+rev4-2, the whole sign-off of revision 4 at 115 MHz (`make signoff-rev4
+SIGNOFF_FLAGS=--record`) on the build of commit 25a53d7 (final DEF 234623c0,
+the layout of commit 21f2d67), passed every check that had reported when this
+commit was made: 28 of 31, with the figures above. Its rtl check, which
+compares the final netlist with revision 4's RTL, was still running, and goals
+and the record wait for it; the equivalence check (6 of 6 items) had passed.
+So revision 4 is not yet signed off. The project's scripts passed on
+revision 4 (`make scripts-rev4`, `make rev4-power-120`), and CI passed on a
+fresh clone of 25a53d7 with an empty HOME.
+
+No release run was made of revision 4, and no release is named for it yet.
 
 ## What is open
 
-`signoff/pending` holds four rows of the 120 MHz configuration, all caused by
-one testbench run. These weaknesses remain, each with its figure:
+`signoff/pending` holds four rows of each 120 MHz configuration (revisions 3
+and 4), all caused by one testbench run. These weaknesses remain, each with
+its figure:
 
 - At 120 MHz the chip testbench's resets run fails: its 210 SPI settings
   writes at a fixed 20 MHz outlast the table load, which takes 4,096 sample
   periods (273.1 us at 120 MHz), so its plan slips at sample 68. Gatesim fails
-  on the same run, and coverage and mutants need every run to pass. The run
-  passes down to 8.515 ns (117.4 MHz), where the bench, coverage and mutant
-  checks pass as at 115 MHz. The die meets every other check at 8.333 ns
-  (`runs/grade-120.rst`).
+  on the same run, and coverage and mutants need every run to pass. On
+  revision 3 the run passes down to 8.515 ns (117.4 MHz), where the bench,
+  coverage and mutant checks pass as at 115 MHz (`runs/grade-120.rst`).
+- rev4-120-1, the sign-off run of revision 4 at 8.333 ns, was stopped in its
+  rtl check after 2 h 40 min, because it and the 115 MHz run left under 3 GB
+  of the machine's 47 GB. The 17 checks that had reported were as revision 3's
+  (bench, gatesim and mutants failing on the resets run, the rest passing),
+  and its timing files give the 120 MHz figures above; its power, goals,
+  coverage and rtl checks gave no verdict, and the 120 MHz drop map stays
+  revision 3's.
+- CI takes 60 min 50 s on a fresh clone of 25a53d7 on seven cores, over the 20-minute aim: the mutant and coverage checks
+  of the shipping revision build the chip testbench three times in Verilator
+  (about 30 minutes each on two cores).
 - The testbench counts in core cycles, so it cannot see a THETA_STEP that was
   left at the 115 MHz value on a 120 MHz board, which runs the modelled phase
   4.3% fast.
-- Revisions 1 and 2 keep the table-restart erratum that revision 3 fixes: a
-  TABLE_LOAD within two core cycles of the running load's last acknowledge
-  leaves TABLE_VALID and TABLE_DONE set (about 6e-5 of random restarts). `make
-  restart-bench` passes on revision 3 in CI, and `make restart-bench-rev1` and
-  `make restart-bench-rev2` fail (10 of 70 restarts, 18 of 51 sweep steps) as
-  the erratum's listed miss. The interface's host workaround stays for them.
-- On every revision a restart written in cycle A leaves TABLE_BUSY at 0 for
-  the one core cycle A+1. No STATUS read can see it and no sample is offered
-  in it. The unit testbench counts it, and `+strict_busy` fails on it.
-- Shift-mode setup is +0.423 ns on revision 3, at an island reset buffer's
+- Revisions 1 and 2 keep the table-restart erratum that revision 3 fixes, and
+  revisions 1 to 3 the two STATUS and reject faults that revision 4 fixes.
+  `make restart-bench-rev1`, `make restart-bench-rev2` and `make
+  restart-sweep-rev3` keep those runs as listed misses outside CI. The
+  interface's host workaround stays for revisions 1 and 2.
+- The new tests reach their faults only in part: `load_enable` meets the
+  reject fault only while the enable lands before the first offer after the
+  load (four of its eight offsets on revision 3), `+end_sweep` is a unit test
+  that reads internal signals to place its reads, and `fast_clock` accepts any
+  loss that DROP_COUNT counts.
+- NUM_MULT = 8 is checked in the simulator alone (`make edge-bench`), because
+  sign-off builds its mutant and gate models at NUM_MULT = 6. It was not timed
+  or laid out, and the chip testbench's races run fails at NUM_MULT = 8 on
+  every revision, since it expects a drop that the port at II = 6 never makes.
+- Shift-mode setup is +0.419 ns on revision 4, at an island reset buffer's
   unloaded output that ends the `rst_n` bound (`runs/shift-recovery.rst`).
-- The SPI read crossing has +0.826 ns at 115 MHz, over the aim of 0.5 ns, and
-  +0.464 ns at 120 MHz, under it.
-- Revision 3 alters 9 masks (Metal1 to Metal5, Via1 to Via4), because the ECO
-  stage draws every touched net again whole and `net7319` has wire on all five
-  metals. Fewer masks would need a step that edits only a net's stubs.
-- The change lists in `eco/rev2` and `eco/rev3` name instances and nets of the
+- The SPI read crossing has +0.811 ns at 115 MHz, over the aim of 0.5 ns, and
+  +0.449 ns at 120 MHz, under it.
+- Revision 4 alters 9 masks (Metal1 to Metal5, Via1 to Via4), because the ECO
+  stage draws every touched net again whole. Fewer masks would need a step
+  that edits only a net's stubs.
+- The change lists in `eco/rev2` to `eco/rev4` name instances and nets of the
   exact base build, so any change to the base's RTL or flow needs new lists.
-- Revision 3's chip testbench runs its twelve runs in 42.2 s together at RTL
-  by sign-off's figure in rev3-2 (38.1 s at 120 MHz in rev3-120-1), over the
-  40 s aim, because its four chained table loads add about 5 s.
-- The control mutant draw catches 17 of 20 with the chip testbench alone (19 of
-  20 with all testbenches). The survivor (the `u_harm` collar's `wen_q`
+- The chip testbench's twelve runs took 43 s together in rev4-120-1, over
+  the 40 s aim (rev4-2 gave no such note at 115 MHz), because of the four
+  chained table loads that revision 3's copy adds.
+- The control mutant draw catches 17 of 20 with the chip testbench alone (19
+  of 20 with all testbenches). The survivor (the `u_harm` collar's `wen_q`
   inverted) cannot be seen at any pin.
-- The rtl check rests 339 of 27,493 compare points of revision 3 (the
-  multipliers' partial-product registers) on 20,000 random cycles.
+- The rtl check rests some compare points (the multipliers' partial-product
+  registers) on 20,000 random cycles (339 of 27,493 on revision 3; revision 4's rtl check had not ended).
 - Power and the quarter-load ratio rest on the SRAMs' typical-only access
   energy and are estimates, and the sign-off command's cell power is higher
   than the script's by the doubled register clock-pin energy
@@ -123,28 +144,30 @@ one testbench run. These weaknesses remain, each with its figure:
 
 ## Building and testing
 
-The test command of every landing is `make ci` (run by `.ci/run`, about 15
-minutes; it passed with an empty HOME on a fresh clone of commit 72ef3bd in
-12 min 58 s). It runs the grade settings check, with its copy of the constraints
-that must fail, the sign-off command's lock, design, testbench and
-mutant checks, the BIST fault and clock-enable edge benches and the unit
-restart testbench on revision 3's RTL in the simulator, synthesis, floorplan
-and placement, the floorplan and scan check, the flow log check, equivalence
-of the placed netlist with the RTL, and the early constraint check on the
-placed design.
+The test command of every landing is `make ci` (run by `.ci/run`). It runs
+the grade settings check, with its copy of the constraints that must fail, the
+sign-off command's lock, design, testbench, mutant and coverage checks on the
+configuration and patched sources of the revision that ships, the BIST fault
+and clock-enable edge benches (the latter also at NUM_MULT = 8) and the unit
+restart testbench with its STATUS sweep on that revision in the simulator,
+synthesis, floorplan and placement, the floorplan and scan check, the flow
+log check, equivalence of the placed netlist with the RTL, and the early
+constraint check on the placed design. It passed with an empty HOME on a fresh clone of commit 25a53d7 in 60 min 50 s on seven cores, over the 20-minute aim (see What is open).
 
 `make signoff` rebuilds the die from a clean checkout to the sealed and filled
-GDS, then metal revisions 2 and 3 on it, and signs off revision 3, which
-ships, at both grades: `signoff/sfm_chip_rev3.toml` at 115 MHz and
-`signoff/sfm_chip_rev3_120.toml` at 120 MHz, one after the other (about 2 x
-130 minutes after 38 minutes of build). Beside them it runs the project's own
-scripts on revision 3 (floorplan check, scan shift, scan capture, four-state
-reset and power) and the power script again at 8.333 ns. The base's own
-sign-off is `make signoff-base`, whose record is signoff-9 of release 1.4, and
-`make signoff-rev2` signs off revision 2. `make rev3-handoff` writes the
-hand-off views of revision 3 into `build/handoff_rev3/` with a manifest and one
-functional SDC per grade, and `make rev3-handoff-check` and `make
-rev3-handoff-check-120` read them back at each grade (`make handoff` and `make
+GDS, then metal revisions 2, 3 and 4 on it, and signs off revision 4, which
+ships, at both grades: `signoff/sfm_chip_rev4.toml` at 115 MHz and
+`signoff/sfm_chip_rev4_120.toml` at 120 MHz, one after the other (about 2 x
+130 minutes after 38 minutes of build; two runs side by side do not fit in
+47 GB). Beside them it runs the project's own scripts on revision 4
+(floorplan check, scan shift, scan capture, four-state reset and power) and
+the power script again at 8.333 ns. The base's own sign-off is `make
+signoff-base`, whose record is signoff-9 of release 1.4, and `make
+signoff-rev2` and `make signoff-rev3` sign off the earlier revisions, whose
+scripts and change lists stay in the tree. `make rev4-handoff` writes the
+hand-off views of revision 4 into `build/handoff_rev4/` with a manifest and one
+functional SDC per grade, and `make rev4-handoff-check` and `make
+rev4-handoff-check-120` read them back at each grade (`make handoff` and `make
 handoff-check` do the same for the base).
 
 The layout is always built at the 115 MHz grade. `CORE_PERIOD_NS` sets the
