@@ -39,13 +39,14 @@ and coverage checks, and the BIST fault, edge and restart benches, on the
 revision that ships, and the power runs fail on a testbench error in their
 window.
 
-rev4-2, the whole sign-off of revision 4 at 115 MHz on the build of commit
-25a53d7, passed the 28 checks that had reported when this text was written,
-with func setup +0.618 ns, hold +0.099 ns, shift setup +0.419 ns, the SPI
-read crossing +0.811 ns, a static drop of 3.01 mV, latency 82 and 67 cycles,
-8.00 cycles per update, coverage 99.2% of lines and 97.9% of branches and
-mutants 27 of 30 and 17 of 20 by the chip testbench alone; its rtl check was
-still running. The record is ``runs/metal-revision-4.rst``.
+rev4-3, the whole sign-off of revision 4 at 115 MHz on a fresh build of
+commit 2099577 (final DEF 0cb95aff), gave SIGNOFF PASS, with func setup
++0.618 ns, hold +0.099 ns, shift setup +0.419 ns, the SPI read crossing
++0.811 ns, a static drop of 3.01 mV, latency 82 and 67 cycles, 8.00 cycles
+per update, coverage 99.2% of lines and 97.9% of branches and mutants 27 of
+30 and 17 of 20 by the chip testbench alone. The project's scripts and the
+hand-off read-back at 115 MHz passed on the same build. The record is
+``runs/metal-revision-4.rst``.
 
 The 120 MHz grade of the same masks came with this release's preparation:
 

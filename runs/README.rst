@@ -49,6 +49,7 @@ revision 4 on spare_6_2                 6_final        +0.549    0        +0.100
 same, partial sign-off rev4-p1          GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-4
 revision 4 at 120 MHz, rev4-120-1       GDS            +0.256    0        +0.099           0           0     964,439      metal-revision-4
 revision 4 of 25a53d7, rev4-2           GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-4
+revision 4 of 2099577, rev4-3           GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-4
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
@@ -117,5 +118,7 @@ testbench's resets run passes (record "120 MHz grade of metal revision 3").
 The first revision 4 row is the trial on island ``spare_5_1``, whose wires to the north went
 round memory st1 (record "Metal revision 4: three faults at the pins, on spare cells"); only its
 acceptance report was read, so it has no WNS. The second row's figures are the ECO stage's own
-extraction, and rev4-p1, rev4-120-1 (timing files of a run stopped in its rtl check) and rev4-2
-give sign-off's.
+extraction, and rev4-p1, rev4-120-1 (timing files of a run stopped in its rtl check), rev4-2
+(stopped in its rtl check) and rev4-3 give sign-off's. rev4-3 is the whole sign-off of revision 4
+at 115 MHz on a fresh build of commit 2099577, whose final DEF hashes to 0cb95aff where rev4-2's
+record quotes 234623c0 (the record gives what was compared).

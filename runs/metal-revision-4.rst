@@ -207,13 +207,58 @@ DRC, LVS                                         clean, 27 of 27      clean, 27 
 
 The mutant survivors are revision 3's: a reset input of the smp_clk reset synchronizer's test
 mux, the ``u_harm`` collar's read enable and ``wen_q``, and one address bit into ``u_bes32``. The
-rtl check (final netlist against revision 4's RTL) was still running when this record was
-written, and the goals and the record wait for it.
+rtl check (final netlist against revision 4's RTL) was still running when the session that
+started it ended, which stopped the run, so rev4-2 has no verdict; rev4-3 below repeats it.
 
 The project's scripts passed on revision 4's layout (``make scripts-rev4``): the floorplan check,
 scan shift through 16 of 16 chains, scan capture, the four-state reset on the patched RTL, its
 synthesis and the final netlist, and the power runs at 8.695 ns (idle 7.8%, 2.835 of 36.164 mW
 of cells; quarter load 35.3%, an estimate), with no testbench error in any window. The new cells
 add 0.008 mW to revision 3's 36.156 mW at full load. CI passed on a fresh clone of 25a53d7 with
-an empty HOME in 60 min 50 s on seven cores. The hand-off views of revision 4 were not written
-or read back.
+an empty HOME in 60 min 50 s on seven cores.
+
+Whole sign-off at 115 MHz, rev4-3
+---------------------------------
+
+``make signoff-rev4 SIGNOFF_FLAGS=--record`` on a fresh build of commit 2099577: ``make -j3
+signoff-build`` rebuilt the base and revisions 2 to 4 into an empty build folder. The final DEFs
+of the base, revision 2 and revision 3 hash as before (19a712a6, 2dbebe75, 0cacc607). Revision
+4's hashes to 0cb95aff, not the 234623c0 that rev4-2 above quotes; the metal stage run a second
+time into another folder gave 0cb95aff again, and the stage's acceptance figures (setup +0.549,
+hold +0.100, 52,733 cells, 0 new router markers) and every sign-off figure below equal rev4-2's.
+The earlier DEF is gone and the cause of the difference was not found. The 120 MHz run was
+started beside it and stopped after six minutes: its rtl check's reader was killed for memory
+(both runs' readers held some 15 GB at once), so the two runs went one after the other::
+
+    PASS  frozen       9 of 9 items passed, 266 s
+    PASS  slack        39 of 39 items passed, 269 s
+    PASS  equiv        6 of 6 items passed, 1745 s
+    PASS  bench        17 of 17 items passed, 2364 s
+    PASS  coverage     3 of 3 items passed, 2730 s
+    PASS  gatesim      24 of 24 items passed, 2730 s
+    PASS  lvs          27 of 27 items passed, 3210 s
+    PASS  power        5 of 5 items passed, 3647 s
+    PASS  ir           2 of 2 items passed, 3760 s
+    PASS  mutants      2 of 2 items passed, 4165 s
+    PASS  drc          3 of 3 items passed, 5219 s
+    PASS  rtl          7 of 7 items passed, 8671 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sfm_chip_rev4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Revision 4 is signed off at 115 MHz. Its figures equal rev4-2's: func setup +0.6175 ns (slow),
+hold +0.0990 ns (fast), shift setup +0.4194 ns, +0.811 ns on ``request_addr[1]`` to
+``spi_read_data[6]``, a static drop of 3.01 and 2.70 mV, latency 82 and 67 cycles, 8.00 cycles
+per update, coverage 99.2% of lines and 97.9% of branches and mutants 27 of 30 and 17 of 20 by
+the chip testbench alone (99.4%, 98.2%, 90% and 95% with all testbenches), and 67 nets rerouted
+against the base (goal 87). The rtl check proved 8,026 of 8,368 registers' next states, every
+output, clock, reset and macro input, and rested 342 of 27,496 compare points (the multipliers'
+partial-product registers) on 64 random runs of 20,000 cycles, with no difference. The record
+check wrote revision 4's 17 figures to ``runs/signoff.csv``, its first rows there.
+
+On the same build ``make signoff-scripts`` passed (floorplan check, scan shift and capture,
+four-state reset, power at 8.695 ns and 8.333 ns, with figures equal to those above), and ``make
+rev4-handoff`` wrote the hand-off views, which ``make rev4-handoff-check`` read back with 87
+passes and no failure. Its result bus figures at 115 MHz equal revision 3's to the picosecond:
+words valid from 16.289 ns before to 17.037 ns after the rising ``res_clk`` edge at the slow
+corner, within 0.007 ns of sign-off's.

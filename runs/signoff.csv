@@ -67,3 +67,20 @@ sfm_chip_rev3_120,setup_slack_ns,0.25552
 sfm_chip_rev3_120,synth_cells,37786
 sfm_chip_rev3_120,timed_endpoints,36694
 sfm_chip_rev3_120,wire_length_um,3.78915e+06
+sfm_chip_rev4,bench_cycles_per_update,8
+sfm_chip_rev4,bench_latency_cycles,67
+sfm_chip_rev4,bench_sustained_end_ns,355122
+sfm_chip_rev4,bench_sustained_start_ns,307126
+sfm_chip_rev4,cell_area_um2,964439
+sfm_chip_rev4,core_area_um2,2.75886e+06
+sfm_chip_rev4,die_area_um2,5.88392e+06
+sfm_chip_rev4,excepted_endpoints,2445
+sfm_chip_rev4,exceptions,33
+sfm_chip_rev4,hold_slack_ns,0.099029
+sfm_chip_rev4,max_delays_ns,146.95
+sfm_chip_rev4,period_ns,8.695
+sfm_chip_rev4,power_mw,73.4518
+sfm_chip_rev4,setup_slack_ns,0.419399
+sfm_chip_rev4,synth_cells,37744
+sfm_chip_rev4,timed_endpoints,36697
+sfm_chip_rev4,wire_length_um,3.79092e+06

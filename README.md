@@ -27,30 +27,30 @@ and the runs are in [runs/](runs/README.rst).
 ## Targets
 
 Both grades are metal revision 4 (ID 0x5F34) on the same masks. The figures
-come from the runs named in each column, on the build of commit 25a53d7 (final
-DEF 234623c0), and the release bars and earlier revisions' figures are in
+come from the runs named in each column, on the build of commit 2099577 (final
+DEF 0cb95aff), and the release bars and earlier revisions' figures are in
 doc/releases.rst.
 
 | Target (specification) | 115 MHz | Run | 120 MHz |
 |---|---|---|---|
-| SIGNOFF PASS with the locked limits and testbenches | 28 of 31 checks passed in rev4-2, frozen, bench, gatesim, coverage, mutants, DRC and LVS included; its rtl check (netlist against RTL) had not ended when this commit was made, and goals and the record follow it | rev4-2 | not met: bench, gatesim and mutants fail on the chip testbench's resets run, as on revision 3 (rev4-120-1, stopped in its rtl check after 17 checks had reported; the four rows in `signoff/pending`). Highest passing core clock 117.4 MHz (8.515 ns), measured on revision 3 |
-| Core clock of the grade (8.695 ns, 8.333 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV | func setup WNS +0.618 ns, TNS 0. Worst `request_addr` to `spi_read_data` endpoint +0.811 ns | rev4-2 | +0.256 ns and +0.449 ns (timing files of rev4-120-1) |
-| Hold at slow and fast, uncertainty 0.05 ns | func hold WNS +0.099 ns at the fast corner | rev4-2 | +0.099 ns (rev4-120-1 timing files) |
-| Scan shift at 25 MHz in both grades | +0.419 ns, at an island reset buffer's unloaded output | rev4-2 | +0.419 ns (rev4-120-1 timing files) |
-| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner | rev4-2 | result words valid not read back on revision 4 (15.565 ns on revision 3) ns before the rising edge at slow (read-back) |
-| Utilization 52% at RTL freeze, core 1.3 times taller than wide | core 1456.80 x 1893.78 um, die 2217 x 2654 um (5,883,918 um2) | rev4-2, floorplan check | as 115 MHz (same masks) |
-| Static IR drop at most 2% per rail at 1.25 times full load | 3.01 mV (0.25%) on VDD and 2.70 mV on VSS at full load, fed at the twelve core supply pads | rev4-2 ir check | passed (rev4-120-1 ir check) |
+| SIGNOFF PASS with the locked limits and testbenches | SIGNOFF PASS: 30 checks passed and none failed (rebuilt, levels, faults and record not applicable), the rtl check (final netlist against the RTL) included | rev4-3 | not met: bench, gatesim and mutants fail on the chip testbench's resets run, as on revision 3 (rev4-120-1, stopped in its rtl check after 17 checks had reported; the four rows in `signoff/pending`). Highest passing core clock 117.4 MHz (8.515 ns), measured on revision 3 |
+| Core clock of the grade (8.695 ns, 8.333 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV | func setup WNS +0.618 ns, TNS 0. Worst `request_addr` to `spi_read_data` endpoint +0.811 ns | rev4-3 | +0.256 ns and +0.449 ns (timing files of rev4-120-1) |
+| Hold at slow and fast, uncertainty 0.05 ns | func hold WNS +0.099 ns at the fast corner | rev4-3 | +0.099 ns (rev4-120-1 timing files) |
+| Scan shift at 25 MHz in both grades | +0.419 ns, at an island reset buffer's unloaded output | rev4-3 | +0.419 ns (rev4-120-1 timing files) |
+| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner | rev4-3 | result words valid not read back on revision 4 (15.565 ns on revision 3) ns before the rising edge at slow (read-back) |
+| Utilization 52% at RTL freeze, core 1.3 times taller than wide | core 1456.80 x 1893.78 um, die 2217 x 2654 um (5,883,918 um2) | rev4-3, floorplan check | as 115 MHz (same masks) |
+| Static IR drop at most 2% per rail at 1.25 times full load | 3.01 mV (0.25%) on VDD and 2.70 mV on VSS at full load, fed at the twelve core supply pads | rev4-3 ir check | passed (rev4-120-1 ir check) |
 | Idle standard-cell power at most 15% of full load | 7.8% (2.835 of 36.164 mW) | `make scripts-rev4` (power) | 7.8% (2.953 of 37.731 mW), `make rev4-power-120` |
 | Quarter-load core power at most 40% of full load | 35.3%, an estimate (typical-only SRAM energy) | `make scripts-rev4` (power) | 35.3%, an estimate, `make rev4-power-120` |
 | Full-load cell power, no specification target | 36.164 mW | `make scripts-rev4` (power) | 37.731 mW, `make rev4-power-120` |
-| At most 96 core cycles from sample capture to result | 82 worst over all testbench runs (clocks run), 67 at full load | rev4-2 bench check | 16 of 17 bench runs pass (rev4-120-1) |
-| One update every 8 cycles (14.375 or 15.0 M updates/s) | 8.00 cycles per update at full load | rev4-2 bench check and goals | as 115 MHz (cycle counts) |
-| Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes | rev4-2 | as 115 MHz (same masks) |
-| Metal-only change with the base layers of release 1.3 kept | frozen check against the base's final database: 0 cells added, removed, resized or moved, 67 nets rerouted (goal at most 87). Cont and TopVia1 to TopMetal2, pins, pin order and outline kept | rev4-2 | frozen check passed (rev4-120-1) |
+| At most 96 core cycles from sample capture to result | 82 worst over all testbench runs (clocks run), 67 at full load | rev4-3 bench check | 16 of 17 bench runs pass (rev4-120-1) |
+| One update every 8 cycles (14.375 or 15.0 M updates/s) | 8.00 cycles per update at full load | rev4-3 bench check and goals | as 115 MHz (cycle counts) |
+| Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes | rev4-3 | as 115 MHz (same masks) |
+| Metal-only change with the base layers of release 1.3 kept | frozen check against the base's final database: 0 cells added, removed, resized or moved, 67 nets rerouted (goal at most 87). Cont and TopVia1 to TopMetal2, pins, pin order and outline kept | rev4-3 | frozen check passed (rev4-120-1) |
 | Masks stated | 9 masks differ from revision 3: Metal1 to Metal5 and Via1 to Via4. Activ, GatPoly, Cont and the layers above Metal5 equal the base's | `make rev4-masks` | as 115 MHz (same masks) |
 | Fuse keep-out in the north-east corner, one sixth of each side | 242.8 x 315.6 um, blocked for placement and Metal1 to Metal5 | floorplan check on revision 4 | as 115 MHz (same masks) |
-| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included, 0 violations. LVS 27 of 27 | rev4-2 | DRC and LVS passed (rev4-120-1) |
-| Coverage of 90% of lines and branches, mutants 26 of 30 and control 14 of 20 | chip testbench alone 99.2% of lines and 97.9% of branches. Mutants 27 of 30 and control 17 of 20 by the chip testbench alone (19 of 20 with all testbenches) | rev4-2 | not measured: the resets run fails at 8.333 ns |
+| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included, 0 violations. LVS 27 of 27 | rev4-3 | DRC and LVS passed (rev4-120-1) |
+| Coverage of 90% of lines and branches, mutants 26 of 30 and control 14 of 20 | chip testbench alone 99.2% of lines and 97.9% of branches. Mutants 27 of 30 and control 17 of 20 by the chip testbench alone (19 of 20 with all testbenches) | rev4-3 | not measured: the resets run fails at 8.333 ns |
 | 16 scan chains, four-state reset | shift through all 16 chains and capture pass on revision 4, four-state reset passes on its patched RTL, its synthesis and its final netlist | `make scripts-rev4` | as 115 MHz (shift constraints and netlist unchanged) |
 | Cells, planned about 31,000 | 37,698 at synthesis of revision 4's RTL, 52,733 in the final layout with 1,078 spares | synthesis, final stage | as 115 MHz (same masks) |
 
@@ -66,15 +66,14 @@ mended in metal and vias on revision 3's layout, from spare island
 `spare_6_2`; the third is an RTL change that leaves the NUM_MULT = 6 netlist
 byte for byte as it was. `runs/metal-revision-4.rst` holds the record.
 
-rev4-2, the whole sign-off of revision 4 at 115 MHz (`make signoff-rev4
-SIGNOFF_FLAGS=--record`) on the build of commit 25a53d7 (final DEF 234623c0,
-the layout of commit 21f2d67), passed every check that had reported when this
-commit was made: 28 of 31, with the figures above. Its rtl check, which
-compares the final netlist with revision 4's RTL, was still running, and goals
-and the record wait for it; the equivalence check (6 of 6 items) had passed.
-So revision 4 is not yet signed off. The project's scripts passed on
-revision 4 (`make scripts-rev4`, `make rev4-power-120`), and CI passed on a
-fresh clone of 25a53d7 with an empty HOME.
+Revision 4 is signed off at 115 MHz. rev4-3, its whole sign-off (`make
+signoff-rev4 SIGNOFF_FLAGS=--record`) on a fresh build of commit 2099577
+(final DEF 0cb95aff), gave SIGNOFF PASS with the figures above, and the
+project's scripts passed on the same build (`make signoff-scripts`: floorplan
+check, scan shift and capture, four-state reset, and power at both grades).
+`make rev4-handoff` wrote revision 4's hand-off views and `make
+rev4-handoff-check` read them back at 115 MHz with no failure. An earlier run,
+rev4-2, passed the same 28 checks before it was stopped in its rtl check.
 
 No release run was made of revision 4, and no release is named for it yet.
 
@@ -126,14 +125,15 @@ its figure:
   that edits only a net's stubs.
 - The change lists in `eco/rev2` to `eco/rev4` name instances and nets of the
   exact base build, so any change to the base's RTL or flow needs new lists.
-- The chip testbench's twelve runs took 43 s together in rev4-120-1, over
-  the 40 s aim (rev4-2 gave no such note at 115 MHz), because of the four
-  chained table loads that revision 3's copy adds.
+- The chip testbench's twelve runs took 42 s together in rev4-3 at 115 MHz
+  (43 s in rev4-120-1), over the 40 s aim that the bench check notes, because
+  of the four chained table loads that revision 3's copy adds.
 - The control mutant draw catches 17 of 20 with the chip testbench alone (19
   of 20 with all testbenches). The survivor (the `u_harm` collar's `wen_q`
   inverted) cannot be seen at any pin.
 - The rtl check rests some compare points (the multipliers' partial-product
-  registers) on 20,000 random cycles (339 of 27,493 on revision 3; revision 4's rtl check had not ended).
+  registers) on 20,000 random cycles: 342 of 27,496 in rev4-3, with no
+  difference in 64 runs.
 - Power and the quarter-load ratio rest on the SRAMs' typical-only access
   energy and are estimates, and the sign-off command's cell power is higher
   than the script's by the doubled register clock-pin energy
