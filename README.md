@@ -37,7 +37,7 @@ doc/releases.rst.
 | Core clock of the grade (8.695 ns, 8.333 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV | func setup WNS +0.618 ns, TNS 0. Worst `request_addr` to `spi_read_data` endpoint +0.811 ns | rev4-3 | +0.256 ns and +0.449 ns (timing files of rev4-120-1) |
 | Hold at slow and fast, uncertainty 0.05 ns | func hold WNS +0.099 ns at the fast corner | rev4-3 | +0.099 ns (rev4-120-1 timing files) |
 | Scan shift at 25 MHz in both grades | +0.419 ns, at an island reset buffer's unloaded output | rev4-3 | +0.419 ns (rev4-120-1 timing files) |
-| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner | rev4-3 | result words valid not read back on revision 4 (15.565 ns on revision 3) ns before the rising edge at slow (read-back) |
+| Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner; result words valid 16.289 ns before the rising edge at slow (`make rev4-handoff-check`) | rev4-3 | result words valid 15.565 ns before the rising edge at slow (`make rev4-handoff-check-120`) |
 | Utilization 52% at RTL freeze, core 1.3 times taller than wide | core 1456.80 x 1893.78 um, die 2217 x 2654 um (5,883,918 um2) | rev4-3, floorplan check | as 115 MHz (same masks) |
 | Static IR drop at most 2% per rail at 1.25 times full load | 3.01 mV (0.25%) on VDD and 2.70 mV on VSS at full load, fed at the twelve core supply pads | rev4-3 ir check | passed (rev4-120-1 ir check) |
 | Idle standard-cell power at most 15% of full load | 7.8% (2.835 of 36.164 mW) | `make scripts-rev4` (power) | 7.8% (2.953 of 37.731 mW), `make rev4-power-120` |
