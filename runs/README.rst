@@ -50,6 +50,7 @@ same, partial sign-off rev4-p1          GDS            +0.618    0        +0.099
 revision 4 at 120 MHz, rev4-120-1       GDS            +0.256    0        +0.099           0           0     964,439      metal-revision-4
 revision 4 of 25a53d7, rev4-2           GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-4
 revision 4 of 2099577, rev4-3           GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-4
+revision 4 at 120 MHz, rev4-120-2       GDS            +0.256    0        +0.099           0           0     964,439      metal-revision-4
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze

@@ -262,3 +262,32 @@ rev4-handoff`` wrote the hand-off views, which ``make rev4-handoff-check`` read 
 passes and no failure. Its result bus figures at 115 MHz equal revision 3's to the picosecond:
 words valid from 16.289 ns before to 17.037 ns after the rising ``res_clk`` edge at the slow
 corner, within 0.007 ns of sign-off's.
+
+120 MHz run, rev4-120-2
+-----------------------
+
+``make signoff-rev4-120`` on the same build as rev4-3, started when rev4-3 ended and run alone. It
+was started without ``SIGNOFF_FLAGS=--record``, so its record check found no row for
+``sfm_chip_rev4_120`` in ``runs/signoff.csv`` and failed; that miss now stands in
+``signoff/pending`` until the next whole 120 MHz run writes the row::
+
+    OPEN  bench        16 of 17 items passed, 2460 s
+    OPEN  coverage     1 of 2 items passed, 2492 s
+    OPEN  mutants      0 of 1 items passed, 2788 s
+    OPEN  gatesim      22 of 24 items passed, 4078 s
+    PASS  rtl          7 of 7 items passed, 8362 s
+    PASS  goals        8 of 8 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL sfm_chip_rev4_120 (not signed off): 26 passed; failed: record; open: bench,
+    coverage, mutants, gatesim; not applicable: rebuilt, levels, faults
+
+Bench, coverage, mutants and gatesim fail only on the chip testbench's resets run ("bench step for
+sample 68 started late"), as on revision 3 in rev3-120-1, and stand in ``signoff/pending``. Every
+other check passed: func setup +0.2555 ns at the slow corner, hold +0.0990 ns at the fast corner,
+shift setup +0.4194 ns, +0.449 ns on the worst ``request_addr`` to ``spi_read_data`` endpoint, a
+static drop of 3.14 and 2.82 mV, latency 82 and 67 cycles and 8.00 cycles per update, with the rtl
+check resting the same 342 compare points on random cycles. ``make rev4-handoff-check-120`` read
+the hand-off views back against this run's timing with 87 passes and no failure: words valid from
+15.565 ns before to 16.313 ns after the rising ``res_clk`` edge at the slow corner, as on
+revision 3. ``make ship-power-doc-120`` wrote the 120 MHz power tables, and its drop map step,
+which needs the run's report, was run with the same arguments once the run had ended.
