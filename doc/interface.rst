@@ -948,12 +948,14 @@ A sample is dropped when more than two samples wait in the sample FIFO at the
 start of an update slot. The oldest is dropped first. A sample of an enabled
 channel is rejected when its channel is not the one the engine has prepared
 for that slot, or when an update of the same channel was accepted in one of
-the last 8 slots, that is, within the last 8 samples at the nominal rate. A
-repeat 9 samples later is accepted. A sample of a disabled channel is never
-rejected. It only moves the engine on to the channel after it. This happens
-only after a drop, a missing sample, an extra ``smp_frame`` or a clock outside
-the stated condition. After a reject the engine expects the channel that
-follows the rejected one.
+the last 8 slots (11 at NUM_MULT = 8), that is, within the last 8 samples at
+the nominal rate. At NUM_MULT = 6 a repeat 9 samples later is accepted. At
+NUM_MULT = 8 a withheld slot strobe can move a sample to the next slot, so a
+repeat 8 or 9 samples later may be accepted or rejected. A sample of a
+disabled channel is never rejected. It only moves the engine on to the channel
+after it. This happens only after a drop, a missing sample, an extra
+``smp_frame`` or a clock outside the stated condition. After a reject the
+engine expects the channel that follows the rejected one.
 
 The first sample offered after a table load is never rejected. The load holds
 the offers while the channel count runs on, so that sample is seldom the
@@ -1093,15 +1095,16 @@ record that appears is correct for the setting that its sample saw.
      - The order is free. DROP_COUNT ends at 0 or 1.
    * - Sample dropped (three or more waiting)
      - No record, counted, DROP set.
-   * - Sample rejected (wrong channel, or same channel within 8 samples)
+   * - Sample rejected (wrong channel, or same channel too soon, see
+       `Dropped and rejected samples`_)
      - No record, no state change, counted, DROP set.
    * - Missing ``smp_frame``
      - No effect. The channel count wraps after 63.
    * - Extra ``smp_frame``
      - The channel count restarts at 0. The first sample after it is
        rejected, and so is every following sample whose channel had an update
-       accepted within the last 8 samples. The sweep then continues from the
-       channel after the last rejected one.
+       accepted within the window of `Dropped and rejected samples`_. The
+       sweep then continues from the channel after the last rejected one.
    * - FIFO full
      - The arriving sample is lost, as given above. When the core runs
        again, all but the newest two waiting samples are dropped and counted
