@@ -84,3 +84,20 @@ sfm_chip_rev4,setup_slack_ns,0.419399
 sfm_chip_rev4,synth_cells,37744
 sfm_chip_rev4,timed_endpoints,36697
 sfm_chip_rev4,wire_length_um,3.79092e+06
+sfm_chip_rev4_120,bench_cycles_per_update,8
+sfm_chip_rev4_120,bench_latency_cycles,67
+sfm_chip_rev4_120,bench_sustained_end_ns,340671
+sfm_chip_rev4_120,bench_sustained_start_ns,294473
+sfm_chip_rev4_120,cell_area_um2,964439
+sfm_chip_rev4_120,core_area_um2,2.75886e+06
+sfm_chip_rev4_120,die_area_um2,5.88392e+06
+sfm_chip_rev4_120,excepted_endpoints,2445
+sfm_chip_rev4_120,exceptions,33
+sfm_chip_rev4_120,hold_slack_ns,0.099029
+sfm_chip_rev4_120,max_delays_ns,152.025
+sfm_chip_rev4_120,period_ns,8.333
+sfm_chip_rev4_120,power_mw,76.6485
+sfm_chip_rev4_120,setup_slack_ns,0.255522
+sfm_chip_rev4_120,synth_cells,37744
+sfm_chip_rev4_120,timed_endpoints,36697
+sfm_chip_rev4_120,wire_length_um,3.79092e+06
