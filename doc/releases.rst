@@ -66,9 +66,9 @@ The 120 MHz grade of the same masks came with this release's preparation:
 At 120 MHz the chip testbench's resets run fails, because its fixed-rate SPI
 writes outlast the shorter table load below 8.515 ns: rev3-120-1 (revision 3)
 passed 26 checks and failed bench, gatesim, coverage and mutants on that run,
-and so did rev4-120-2 (revision 4), which also failed its record check,
-because it was started without ``--record`` and ``runs/signoff.csv`` has no
-120 MHz row of revision 4. Those items stand in ``signoff/pending``, and 117.4 MHz
+and so did rev4-120-4 (revision 4), which gave SIGNOFF OPEN with 27 checks
+passed, its record check against revision 4's 120 MHz rows included. Those
+items stand in ``signoff/pending``, and 117.4 MHz
 is the highest core clock at which every check that was run passes on
 revision 3. ``runs/grade-120.rst`` holds the record of the grade.
 

@@ -51,6 +51,8 @@ revision 4 at 120 MHz, rev4-120-1       GDS            +0.256    0        +0.099
 revision 4 of 25a53d7, rev4-2           GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-4
 revision 4 of 2099577, rev4-3           GDS            +0.618    0        +0.099           0           0     964,439      metal-revision-4
 revision 4 at 120 MHz, rev4-120-2       GDS            +0.256    0        +0.099           0           0     964,439      metal-revision-4
+revision 4 at 120 MHz, rev4-120-3       GDS            +0.256    0        +0.099           0           0     964,439      metal-revision-4
+revision 4 at 120 MHz, rev4-120-4       GDS            +0.256    0        +0.099           0           0     964,439      metal-revision-4
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
@@ -122,4 +124,6 @@ acceptance report was read, so it has no WNS. The second row's figures are the E
 extraction, and rev4-p1, rev4-120-1 (timing files of a run stopped in its rtl check), rev4-2
 (stopped in its rtl check) and rev4-3 give sign-off's. rev4-3 is the whole sign-off of revision 4
 at 115 MHz on a fresh build of commit 2099577, whose final DEF hashes to 0cb95aff where rev4-2's
-record quotes 234623c0 (the record gives what was compared).
+record quotes 234623c0 (the record gives what was compared). rev4-120-2 to rev4-120-4 are whole
+sign-off runs of revision 4 at 120 MHz: rev4-120-2 and rev4-120-3 on the build of rev4-3, and
+rev4-120-4 on a fresh build of commit d69f94c with the same final DEF.

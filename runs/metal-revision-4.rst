@@ -291,3 +291,38 @@ the hand-off views back against this run's timing with 87 passes and no failure:
 15.565 ns before to 16.313 ns after the rising ``res_clk`` edge at the slow corner, as on
 revision 3. ``make ship-power-doc-120`` wrote the 120 MHz power tables, and its drop map step,
 which needs the run's report, was run with the same arguments once the run had ended.
+
+120 MHz runs, rev4-120-3 and rev4-120-4
+---------------------------------------
+
+rev4-120-3 was ``make signoff-rev4-120 SIGNOFF_FLAGS=--record`` on the build of rev4-3, run alone.
+Its record check wrote revision 4's 17 figures at 8.333 ns to ``runs/signoff.csv``: setup slack
++0.2555 ns, hold slack +0.0990 ns, latency 67 cycles at full load, 8 cycles per update, 37,744
+cells at synthesis, 36,697 timed endpoints and 33 exceptions over 2,445 endpoints. 26 checks
+passed, rtl included (6,830 s), and bench, coverage, mutants and gatesim failed only on the resets
+run, as in rev4-120-2. The record check itself failed, because the pending row that stood for the
+missing record row no longer matched a failure, and the sign-off command asks for such a row to be
+removed. It was removed, so rev4-120-3 gave SIGNOFF FAIL; the run's log and report were on the
+build machine and were not kept.
+
+rev4-120-4 was ``make signoff-rev4-120`` without ``--record`` on a fresh build of commit d69f94c,
+whose final DEF hashes to 0cb95aff as in rev4-3, run alone. Its record check compared the 19
+figures with those rows and passed, and the four open checks are those of ``signoff/pending``::
+
+    OPEN  coverage     1 of 2 items passed, 2155 s
+    OPEN  bench        16 of 17 items passed, 2169 s
+    OPEN  mutants      0 of 1 items passed, 2325 s
+    OPEN  gatesim      22 of 24 items passed, 3236 s
+    PASS  rtl          7 of 7 items passed, 7601 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN sfm_chip_rev4_120 (not signed off): 27 passed; open: bench, coverage, mutants,
+    gatesim; not applicable: rebuilt, levels, faults
+
+The resets run failed at the same time as before ("bench step for sample 68 started late" at
+762,942.920 ns), on the RTL, in the mutant check's run with no mutant on, and on the synthesized
+and the final netlist from every start. Every figure equals rev4-120-2's: func setup +0.2555 ns
+at the slow corner, hold +0.0990 ns at the fast corner, shift setup +0.4194 ns, +0.449 ns on
+``request_addr[1]`` to ``spi_read_data[6]``, a static drop of 3.14 mV (0.26%) on VDD and 2.82 mV
+on VSS, latency 82 and 67 cycles, and 342 of 27,496 compare points of the rtl check resting on
+20,000 random cycles.

@@ -27,29 +27,30 @@ and the runs are in [runs/](runs/README.rst).
 ## Targets
 
 Both grades are metal revision 4 (ID 0x5F34) on the same masks. The figures
-come from the runs named in each column, on the build of commit 2099577 (final
-DEF 0cb95aff), and the release bars and earlier revisions' figures are in
+come from the runs named in each column: rev4-3 on the build of commit 2099577
+and rev4-120-4 on the build of commit d69f94c, both with the final DEF
+0cb95aff. The release bars and earlier revisions' figures are in
 doc/releases.rst.
 
 | Target (specification) | 115 MHz | Run | 120 MHz |
 |---|---|---|---|
-| SIGNOFF PASS with the locked limits and testbenches | SIGNOFF PASS: 30 checks passed and none failed (rebuilt, levels, faults and record not applicable), the rtl check (final netlist against the RTL) included | rev4-3 | not met: rev4-120-2 gave SIGNOFF FAIL with 26 checks passed, rtl included. Bench, gatesim, coverage and mutants fail on the chip testbench's resets run, as on revision 3, and the record check failed because the run was started without `--record`; all five stand in `signoff/pending`. Highest passing core clock 117.4 MHz (8.515 ns), measured on revision 3 |
-| Core clock of the grade (8.695 ns, 8.333 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV | func setup WNS +0.618 ns, TNS 0. Worst `request_addr` to `spi_read_data` endpoint +0.811 ns | rev4-3 | +0.256 ns and +0.449 ns (rev4-120-2) |
-| Hold at slow and fast, uncertainty 0.05 ns | func hold WNS +0.099 ns at the fast corner | rev4-3 | +0.099 ns (rev4-120-2) |
-| Scan shift at 25 MHz in both grades | +0.419 ns, at an island reset buffer's unloaded output | rev4-3 | +0.419 ns (rev4-120-2) |
+| SIGNOFF PASS with the locked limits and testbenches | SIGNOFF PASS: 30 checks passed and none failed (rebuilt, levels, faults and record not applicable), the rtl check (final netlist against the RTL) included | rev4-3 | not met: rev4-120-4 gave SIGNOFF OPEN with 27 checks passed, rtl and record included. Bench, gatesim, coverage and mutants fail on the chip testbench's resets run, as on revision 3; all four stand in `signoff/pending`. Highest passing core clock 117.4 MHz (8.515 ns), measured on revision 3 |
+| Core clock of the grade (8.695 ns, 8.333 ns) at slow 1.08 V 125 C, setup uncertainty 0.25 ns, 5% OCV | func setup WNS +0.618 ns, TNS 0. Worst `request_addr` to `spi_read_data` endpoint +0.811 ns | rev4-3 | +0.256 ns and +0.449 ns (rev4-120-4) |
+| Hold at slow and fast, uncertainty 0.05 ns | func hold WNS +0.099 ns at the fast corner | rev4-3 | +0.099 ns (rev4-120-4) |
+| Scan shift at 25 MHz in both grades | +0.419 ns, at an island reset buffer's unloaded output | rev4-3 | +0.419 ns (rev4-120-4) |
 | Sample bus 30 ns input delay, result bus 14 ns output delay, SPI 20 ns both ways | met in the slack check of both modes at every corner; result words valid 16.289 ns before the rising edge at slow (`make rev4-handoff-check`) | rev4-3 | result words valid 15.565 ns before the rising edge at slow (`make rev4-handoff-check-120`) |
 | Utilization 52% at RTL freeze, core 1.3 times taller than wide | core 1456.80 x 1893.78 um, die 2217 x 2654 um (5,883,918 um2) | rev4-3, floorplan check | as 115 MHz (same masks) |
-| Static IR drop at most 2% per rail at 1.25 times full load | 3.01 mV (0.25%) on VDD and 2.70 mV on VSS at full load, fed at the twelve core supply pads | rev4-3 ir check | 3.14 mV (0.26%) on VDD and 2.82 mV on VSS (rev4-120-2 ir check) |
+| Static IR drop at most 2% per rail at 1.25 times full load | 3.01 mV (0.25%) on VDD and 2.70 mV on VSS at full load, fed at the twelve core supply pads | rev4-3 ir check | 3.14 mV (0.26%) on VDD and 2.82 mV on VSS (rev4-120-4 ir check) |
 | Idle standard-cell power at most 15% of full load | 7.8% (2.835 of 36.164 mW) | `make scripts-rev4` (power) | 7.8% (2.953 of 37.731 mW), `make rev4-power-120` |
 | Quarter-load core power at most 40% of full load | 35.3%, an estimate (typical-only SRAM energy) | `make scripts-rev4` (power) | 35.3%, an estimate, `make rev4-power-120` |
 | Full-load cell power, no specification target | 36.164 mW | `make scripts-rev4` (power) | 37.731 mW, `make rev4-power-120` |
-| At most 96 core cycles from sample capture to result | 82 worst over all testbench runs (clocks run), 67 at full load | rev4-3 bench check | 16 of 17 bench runs pass; 82 and 67 cycles (rev4-120-2) |
+| At most 96 core cycles from sample capture to result | 82 worst over all testbench runs (clocks run), 67 at full load | rev4-3 bench check | 16 of 17 bench runs pass; 82 and 67 cycles (rev4-120-4) |
 | One update every 8 cycles (14.375 or 15.0 M updates/s) | 8.00 cycles per update at full load | rev4-3 bench check and goals | as 115 MHz (cycle counts) |
 | Signals on Metal1 to Metal5, grid on TopMetal1 and TopMetal2 | routing check passes | rev4-3 | as 115 MHz (same masks) |
-| Metal-only change with the base layers of release 1.3 kept | frozen check against the base's final database: 0 cells added, removed, resized or moved, 67 nets rerouted (goal at most 87). Cont and TopVia1 to TopMetal2, pins, pin order and outline kept | rev4-3 | frozen check passed (rev4-120-2) |
+| Metal-only change with the base layers of release 1.3 kept | frozen check against the base's final database: 0 cells added, removed, resized or moved, 67 nets rerouted (goal at most 87). Cont and TopVia1 to TopMetal2, pins, pin order and outline kept | rev4-3 | frozen check passed (rev4-120-4) |
 | Masks stated | 9 masks differ from revision 3: Metal1 to Metal5 and Via1 to Via4. Activ, GatPoly, Cont and the layers above Metal5 equal the base's | `make rev4-masks` | as 115 MHz (same masks) |
 | Fuse keep-out in the north-east corner, one sixth of each side | 242.8 x 315.6 um, blocked for placement and Metal1 to Metal5 | floorplan check on revision 4 | as 115 MHz (same masks) |
-| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included, 0 violations. LVS 27 of 27 | rev4-3 | DRC and LVS passed (rev4-120-2) |
+| DRC (no waiver) and LVS | every rule of the kit's deck, fill density included, 0 violations. LVS 27 of 27 | rev4-3 | DRC and LVS passed (rev4-120-4) |
 | Coverage of 90% of lines and branches, mutants 26 of 30 and control 14 of 20 | chip testbench alone 99.2% of lines and 97.9% of branches. Mutants 27 of 30 and control 17 of 20 by the chip testbench alone (19 of 20 with all testbenches) | rev4-3 | not measured: the resets run fails at 8.333 ns |
 | 16 scan chains, four-state reset | shift through all 16 chains and capture pass on revision 4, four-state reset passes on its patched RTL, its synthesis and its final netlist | `make scripts-rev4` | as 115 MHz (shift constraints and netlist unchanged) |
 | Cells, planned about 31,000 | 37,698 at synthesis of revision 4's RTL, 52,733 in the final layout with 1,078 spares | synthesis, final stage | as 115 MHz (same masks) |
@@ -75,13 +76,18 @@ check, scan shift and capture, four-state reset, and power at both grades).
 rev4-handoff-check` read them back at 115 MHz with no failure. An earlier run,
 rev4-2, passed the same 28 checks before it was stopped in its rtl check.
 
+At 120 MHz, rev4-120-4 (`make signoff-rev4-120` on a fresh build of commit
+d69f94c) gave SIGNOFF OPEN: 27 checks passed, rtl included, and its record
+check matched the 120 MHz rows that rev4-120-3 wrote with `--record`. Bench,
+gatesim, coverage and mutants fail only on the resets run below.
+
 No release run was made of revision 4, and no release is named for it yet.
 
 ## What is open
 
 `signoff/pending` holds four rows of each 120 MHz configuration (revisions 3
-and 4), all caused by one testbench run, and revision 4's missing 120 MHz
-record row. These weaknesses remain, each with its figure:
+and 4), all caused by one testbench run. These weaknesses remain, each with
+its figure:
 
 - At 120 MHz the chip testbench's resets run fails: its 210 SPI settings
   writes at a fixed 20 MHz outlast the table load, which takes 4,096 sample
@@ -89,12 +95,9 @@ record row. These weaknesses remain, each with its figure:
   on the same run, and coverage and mutants need every run to pass. On
   revision 3 the run passes down to 8.515 ns (117.4 MHz), where the bench,
   coverage and mutant checks pass as at 115 MHz (`runs/grade-120.rst`).
-- rev4-120-2, the whole sign-off run of revision 4 at 8.333 ns, was started
-  without `--record`, so `runs/signoff.csv` has no 120 MHz row for revision 4
-  and its record check failed (SIGNOFF FAIL, not OPEN). The next whole 120 MHz
-  run must be made with `SIGNOFF_FLAGS=--record`; the row stands in
-  `signoff/pending` until then.
-- CI takes 60 min 50 s on a fresh clone of 25a53d7 on seven cores, over the 20-minute aim: the mutant and coverage checks
+- CI took 36 min 43 s (2203 s) for commit 81fb72d and 60 min 50 s on a
+  fresh clone of 25a53d7 on seven cores, both over the 20-minute aim: the
+  mutant and coverage checks
   of the shipping revision build the chip testbench three times in Verilator
   (about 30 minutes each on two cores).
 - The testbench counts in core cycles, so it cannot see a THETA_STEP that was
