@@ -96,7 +96,7 @@ $(BUILD_DIR)/5_eco_shift.ok: $(BUILD_DIR)/5_eco.ok FORCE
 # filler cells and final views
 final: $(BUILD_DIR)/6_final.ok
 $(BUILD_DIR)/6_final.ok: $(BUILD_DIR)/5_eco_shift.ok FORCE
-	$(call stage,final,$(LAYOUT_SETUP) flow/final.tcl flow/spares.tcl $(BUILD_DIR)/5_eco_shift.odb,$(LAYOUT) flow/final.tcl)
+	$(call stage,final,$(LAYOUT_SETUP) flow/final.tcl flow/spares.tcl flow/supply_eco.tcl $(BUILD_DIR)/5_eco_shift.odb,$(LAYOUT) flow/final.tcl)
 
 # GDS with the cell layouts, seal ring and fill, and a picture of the routed design
 gds: $(BUILD_DIR)/6_gds.ok $(BUILD_DIR)/6_export.ok $(BUILD_DIR)/final.ok
@@ -148,7 +148,15 @@ signoff-base: gds
 # base scripts
 # The clock tree is read from the CTS stage's reports, which only the base has.
 scripts-base:
-	$(MAKE) -k check-floorplan clock-tree scan-shift scan-capture reset-x power
+	$(MAKE) -k check-floorplan clock-tree scan-shift scan-capture reset-x power top-stack-drc
+
+# The kit's decks on the die's top metal stack with the pad cells' own layout, which the sign-off
+# command's DRC does not hold against the core's supply straps (scripts/top_stack_drc.py). The kit's
+# runner starts a thread per core for each deck, so the check keeps to the layout's cores.
+TOP_STACK_DRC = taskset -c $(LAYOUT_CPUS) $(KLAYOUT_PYTHON) scripts/top_stack_drc.py --cores 4
+.PHONY: top-stack-drc
+top-stack-drc: $(BUILD_DIR)/6_gds.ok
+	$(TOP_STACK_DRC) --gds $(BUILD_DIR)/6_final.gds --top $(DESIGN) --out $(BUILD_DIR)/verify/top_stack_drc
 
 .PHONY: signoff-build signoff-base scripts-base
 

@@ -84,7 +84,7 @@ $(REVISIONS:%=signoff-%): signoff-%: %-build $(ECO_BASE_DIR)/6_export.ok
 # revision has no CTS stage.
 rev_verify = build/sfm_chip_$(1)/verify
 ECO_CHAINS = $(ECO_BASE_DIR)/scan_chains.txt
-REV_SCRIPTS = check-floorplan scan-shift scan-capture reset-x power
+REV_SCRIPTS = check-floorplan scan-shift scan-capture reset-x power top-stack-drc
 .PHONY: $(REVISIONS:%=scripts-%) $(foreach script,$(REV_SCRIPTS),$(REVISIONS:%=%-$(script)))
 $(REVISIONS:%=scripts-%): scripts-%:
 	$(MAKE) -k $(foreach script,$(REV_SCRIPTS),$*-$(script))
@@ -92,6 +92,9 @@ $(REVISIONS:%=scripts-%): scripts-%:
 $(REVISIONS:%=%-check-floorplan): %-check-floorplan: build/sfm_chip_%/6_final.ok
 	$(PYTHON) scripts/check_floorplan.py --def $(call rev_dir,$*)/6_final.def --floorplan $(ECO_BASE_DIR)/2_floorplan.def \
 	    --chains $(ECO_CHAINS) --spares $(ECO_BASE_DIR)/spare_map.txt
+
+$(REVISIONS:%=%-top-stack-drc): %-top-stack-drc: build/sfm_chip_%/6_gds.ok
+	$(TOP_STACK_DRC) --gds $(call rev_dir,$*)/6_final.gds --top $(DESIGN) --out $(call rev_verify,$*)/top_stack_drc
 
 $(REVISIONS:%=%-scan-shift): %-scan-shift: build/sfm_chip_%/6_final.ok
 	$(SCAN_SHIFT) $(call rev_dir,$*)/6_final.v $(ECO_CHAINS) $(call rev_verify,$*)/scan

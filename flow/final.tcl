@@ -32,6 +32,9 @@ source flow/spares.tcl
 spares_read_map
 spares_check
 
+# corrections of the supply grid's top metals where it meets the pads and along the ring
+source flow/supply_eco.tcl
+
 # The views are written ahead of extraction, which drops the router's patches.
 save_stage 6_final
 
