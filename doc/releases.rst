@@ -3,7 +3,8 @@ Releases
 ========
 
 sfm_chip ships as metal revision 4 (ID 0x5F34), a change in metal and vias
-alone on the base layers of release 1.3. Each release is one commit, and its
+alone on the base layers of release 1.3, whose supply grid is now corrected in
+TopVia2 and TopMetal2. Each release is one commit, and its
 sign-off runs are ``make signoff`` on a fresh clone of that commit. The run
 table and the run records named below are in ``runs/``. The newest release
 comes first.
@@ -47,6 +48,23 @@ per update, coverage 99.2% of lines and 97.9% of branches and mutants 27 of
 30 and 17 of 20 by the chip testbench alone. The project's scripts and the
 hand-off read-back at 115 MHz passed on the same build. The record is
 ``runs/metal-revision-4.rst``.
+
+The kit's DRC, run on the final GDS with the pad cells' own layout, found
+three faults in the supply grid of the base layers, which every revision
+carried and the sign-off DRC, holding the pads as black boxes, did not show:
+the VDD straps of the six core supply pads ended in TopVia2 arrays whose cuts
+met the pads' own (TV2.a, TV2.b), and the ring's TopMetal2 lines ran 3 um
+apart along the north and south sides (TM2.bR). The base's final stage now
+removes those via arrays and narrows the outer ring line there to 8 um,
+after routing, so that only TopVia2 and TopMetal2 change: revision 4 alters
+11 masks against revision 3 as released in release 1.4. ``make
+top-stack-drc`` and ``make rev4-top-stack-drc`` run the kit's decks on the top
+metal stack with the pad cells, and the latter is one of revision 4's
+scripts. rev4-4 signed revision 4 off again at 115 MHz on that layout
+(SIGNOFF PASS, the VDD drop 3.07 mV where it was 3.01 mV, every other figure
+as rev4-3's). At 120 MHz rev4-120-5 and rev4-120-6 ran the layout, power,
+drop and slack checks on it (VDD drop 3.20 mV), and no whole run was made
+(record "Top metal stack against the pad cells").
 
 The 120 MHz grade of the same masks came with this release's preparation:
 

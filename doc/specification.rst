@@ -952,7 +952,26 @@ every pad there gets two straps of its own: VDD on 12 µm TopMetal2 from the
 outer ring over the VSS rail onto the VDD rail, and VSS on TopMetal1 from the
 inner ring into the VSS rail. Without them the eight north supply pads would
 reach the core only round the corners (run record "Core ring joined to the
-pads on every side"). Sign-off's DRC is the only rule check on these straps.
+pads on every side").
+
+Two corrections to these top metals follow routing, in TopVia2 and TopMetal2
+alone, so that no layer below them changes (run record "Top metal stack
+against the pad cells"):
+
+- A core supply pad carries its VDD pin on TopMetal2 over its VDD rail and
+  joins the two with a TopVia2 array of its own. The VDD strap of each such
+  pad (five in the north and south rows, and ``u_pad_vdd_w``'s own strap in
+  the west row) lands on that pin on TopMetal2 with no via, since a via array
+  of the grid's there would meet the pad's cuts (TV2.a, TV2.b).
+- Along the north and south sides the ring's two TopMetal2 lines would run
+  3 µm apart, as on TopMetal1, where the kit asks 5 µm between lines over
+  5 µm wide that run together for more than 50 µm (TM2.bR). The outer (VDD)
+  line there is 8 µm wide, narrowed on its inner side, and its via arrays to
+  the TopMetal1 straps and ring have four rows of cuts instead of five.
+
+The sign-off DRC holds the kit's pad cells as black boxes, so ``make
+top-stack-drc`` (and ``make rev4-top-stack-drc``) runs the kit's main and
+extra decks on the die's top metal stack with the pad cells' own layout.
 
 Inside the ring, 4 µm TopMetal1 straps run vertically
 and 4 µm TopMetal2 straps horizontally, at a pitch of 60 µm per net, with via

@@ -53,6 +53,9 @@ revision 4 of 2099577, rev4-3           GDS            +0.618    0        +0.099
 revision 4 at 120 MHz, rev4-120-2       GDS            +0.256    0        +0.099           0           0     964,439      metal-revision-4
 revision 4 at 120 MHz, rev4-120-3       GDS            +0.256    0        +0.099           0           0     964,439      metal-revision-4
 revision 4 at 120 MHz, rev4-120-4       GDS            +0.256    0        +0.099           0           0     964,439      metal-revision-4
+supply grid floorplan settings, trial   GDS            n/a       n/a      n/a              n/a         n/a   n/a          top-stack
+supply corrections, rev4-4              GDS            +0.618    0        +0.099           0           0     964,439      top-stack
+same at 120 MHz, rev4-120-5 and -6      GDS            +0.256    0        +0.099           0           0     964,439      top-stack
 ======================================= ============== ========= ======== ================ =========== ===== ============ ===============================
 
 The rows from "freeze RTL (44ed201), signoff-3" to "release run on a3c1597" share the freeze
@@ -127,3 +130,10 @@ at 115 MHz on a fresh build of commit 2099577, whose final DEF hashes to 0cb95af
 record quotes 234623c0 (the record gives what was compared). rev4-120-2 to rev4-120-4 are whole
 sign-off runs of revision 4 at 120 MHz: rev4-120-2 and rev4-120-3 on the build of rev4-3, and
 rev4-120-4 on a fresh build of commit d69f94c with the same final DEF.
+
+The last three rows are of the record "Top metal stack against the pad cells". The trial set the
+ring spacing and the pad vias in the grid generator's floorplan settings; its base changed in
+repair and routing below the top metals, so only its top metal stack check was read. rev4-4 is
+the whole sign-off of revision 4 at 115 MHz on the corrected layout (final DEF e9604a3f);
+rev4-120-5 (grid, routing, power, ir, frozen and goals, with ``--record``) and rev4-120-6 (slack)
+ran at 120 MHz on the same build.

@@ -326,3 +326,12 @@ at the slow corner, hold +0.0990 ns at the fast corner, shift setup +0.4194 ns, 
 ``request_addr[1]`` to ``spi_read_data[6]``, a static drop of 3.14 mV (0.26%) on VDD and 2.82 mV
 on VSS, latency 82 and 67 cycles, and 342 of 27,496 compare points of the rtl check resting on
 20,000 random cycles.
+
+Supply corrections
+------------------
+
+The runs above are of the 0cb95aff layout. Its supply grid broke TV2.a, TV2.b and TM2.bR where
+it meets the core supply pads and along the ring, in the base layers that every revision
+carries. The base's final stage now corrects both in TopVia2 and TopMetal2, and revision 4 was
+signed off again on that layout (final DEF e9604a3f) as rev4-4 at 115 MHz, with rev4-120-5 and
+rev4-120-6 at 120 MHz (record "Top metal stack against the pad cells").

@@ -12,8 +12,9 @@ def = "build/sfm_chip_rev3/6_final.def"
 gds = "build/sfm_chip_rev3/6_final.gds"
 
 # The start is the base's own sign-off database, not revision 2's, so that the base layers of
-# the die that ships are compared with the masks that were made. Metal1 to Metal5 and Via1 to
-# Via4 are free; the cut to the cells and the top layers are not.
+# the die are compared with the base. Metal1 to Metal5 and Via1 to Via4 are free; the cut to the
+# cells and the top layers are not. The base's final stage corrects its supply grid in TopVia2
+# and TopMetal2 (flow/supply_eco.tcl), and the base held here carries that correction.
 [frozen]
 start = "build/sfm_chip/6_final_signoff.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]
