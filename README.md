@@ -122,8 +122,9 @@ its figure:
   on the same run, and coverage and mutants need every run to pass. On
   revision 3 the run passes down to 8.515 ns (117.4 MHz), where the bench,
   coverage and mutant checks pass as at 115 MHz (`runs/grade-120.rst`).
-- CI took 36 min 43 s (2203 s) for commit 81fb72d and 60 min 50 s on a
-  fresh clone of 25a53d7 on seven cores, both over the 20-minute aim: the
+- CI took 33 min 16 s (1996 s) on a fresh clone of commit 72ccb6c with an
+  empty HOME, 36 min 43 s (2203 s) for commit 81fb72d and 60 min 50 s on a
+  fresh clone of 25a53d7 on seven cores, all over the 20-minute aim: the
   mutant and coverage checks
   of the shipping revision build the chip testbench three times in Verilator
   (about 30 minutes each on two cores).
